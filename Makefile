@@ -177,3 +177,21 @@ clean-synth:
 include flow/tile/backend.mk
 include flow/common/checks.mk
 include flow/top/backend.mk
+
+# ===========================================================================
+# Whole sign-off
+# ===========================================================================
+
+# Both levels from synthesis to GDS, each judged by signoff, then the
+# project's own checks on the routed design and the hand-off views. The tile
+# is finished first, because the top's stages read its final views and make
+# cannot see them as prerequisites.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-final tile-views-final
+	$(MAKE) tile-signoff
+	$(MAKE) top-all
+	$(MAKE) top-signoff
+	$(MAKE) checks check-scan-top flat-timing
+	$(MAKE) checks-bad check-scan-top-bad flat-timing-bad
+	$(MAKE) handoff

@@ -9,6 +9,7 @@ create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+source constraints/ttag_top.driver.sdc
 source constraints/ttag_top.ports.sdc
 source constraints/ttag_top.paths.sdc
 

@@ -1,8 +1,7 @@
 # ===========================================================================
-# ttag_top.ports.sdc : drivers, loads and port budgets
+# ttag_top.ports.sdc : output loads and port budgets
 # ===========================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers

@@ -18,5 +18,6 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Scan never shifts while the ring loads
 set_case_analysis 0 [get_ports scan_en]
 
+source constraints/ttag_top.driver.sdc
 source constraints/ttag_top.ports.sdc
 source constraints/ttag_top.paths.sdc

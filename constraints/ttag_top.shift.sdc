@@ -19,5 +19,6 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+source constraints/ttag_top.driver.sdc
 source constraints/ttag_top.ports.sdc
 source constraints/ttag_top.paths.sdc

@@ -66,3 +66,13 @@ reason = "scan flops and chains are built by the placement flow, and the RTL tie
 scheme = "static"
 from   = ["u_ring.tree_config"]
 reason = "The ring segment is the tile's configuration. It is loaded only while cfg_ready is low and the core is idle, and the core reads it as static data. The testbench asserts that no ring shift happens while a crossing is in flight."
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The workload's window starts after the ring load, during which the core
+# clock is stopped, and ends when the readout has drained
+[power]
+from_ns = "traffic_start_ns"
+to_ns   = "traffic_end_ns"

@@ -19,10 +19,11 @@ gds   = "build/ttag_top/6_final.gds"
 name = "fakeram_256x128"
 
 [[macro]]
-name = "ttag_tile"
-lef  = "build/ttag_tile/views/ttag_tile.lef"
-gds  = "build/ttag_tile/6_final.gds"
-lib  = { slow = "build/ttag_tile/views/ttag_tile_slow.lib", typical = "build/ttag_tile/views/ttag_tile_typical.lib", fast = "build/ttag_tile/views/ttag_tile_fast.lib" }
+name   = "ttag_tile"
+lef    = "build/ttag_tile/views/ttag_tile.lef"
+gds    = "build/ttag_tile/6_final.gds"
+lib    = { slow = "build/ttag_tile/views/ttag_tile_slow.lib", typical = "build/ttag_tile/views/ttag_tile_typical.lib", fast = "build/ttag_tile/views/ttag_tile_fast.lib" }
+report = "build/so_tile/report.json"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -93,10 +94,15 @@ reason = "ORBIT is loaded only while cfg_ready is low and the core is idle, and 
 # Power
 # ---------------------------------------------------------------------------
 
+# The workload's window starts after the ring load, during which the core
+# clock is stopped, and ends when the readout has drained.
+#
 # Bump centres on a 50 um grid for each rail, VDD at (25 + 50i, 25 + 50j)
 # and VSS at (50 + 50i, 50 + 50j) from the die's lower left corner. Each
 # point lies on an M9 strap of its rail.
 [power]
+from_ns = "traffic_start_ns"
+to_ns   = "traffic_end_ns"
 sources.VDD = [
   ["M9",  25.0,  25.0], ["M9",  75.0,  25.0], ["M9", 125.0,  25.0], ["M9", 175.0,  25.0], ["M9", 225.0,  25.0],
   ["M9", 275.0,  25.0], ["M9", 325.0,  25.0], ["M9", 375.0,  25.0], ["M9", 425.0,  25.0], ["M9", 475.0,  25.0],

@@ -723,8 +723,14 @@ module ttag_tb;
   task automatic run_workload();
     int valid_slots;
     int cycles_per_crossing;
+    int traffic_start_ns;
     start_up("workload");
+
+    // Power window: crossings and readout, after the ring load
+    traffic_start_ns = int'($realtime);
     play_data_case(6);
+    $display("FIGURE traffic_start_ns %0d", traffic_start_ns);
+    $display("FIGURE traffic_end_ns %0d", int'($realtime));
     if (objects_seen != line_count) fail($sformatf("%0d objects for %0d crossings", objects_seen, line_count));
     if (latency_min != latency_max) fail("latency is not constant");
 

@@ -15,6 +15,10 @@ set views      $::env(ABSTRACT_DIR)
 set top_layer  $::env(ABSTRACT_TOP_LAYER)
 
 read_corners $corner
+# Macro views, for a top
+if {[info exists ::env(ABSTRACT_LIBS)]} {
+  foreach file $::env(ABSTRACT_LIBS) { read_liberty $file }
+}
 read_db $database
 
 # A routed block is timed with its propagated tree and its extracted

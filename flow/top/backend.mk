@@ -8,7 +8,7 @@
 TOP_DIR       := build/ttag_top
 TOP_SIGNOFF   := build/so_top
 TOP_SETTINGS  := flow/common/settings.tcl flow/top/settings.tcl
-TOP_SDC       := $(wildcard constraints/ttag_top.*.sdc)
+TOP_SDC       := $(filter-out %.views.sdc,$(wildcard constraints/ttag_top.*.sdc))
 TOP_TILE_GDS  := build/ttag_tile/6_final.gds
 TOP_LEFS      := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -72,14 +72,62 @@ runs/ttag_top_clock_latency.txt: $(TOP_DIR)/6_final.odb scripts/tile_clock_laten
 	$(OPENROAD) -no_splash scripts/tile_clock_latency.tcl 2>&1 | tee $(TOP_DIR)/logs/6_clock_latency.log
 	cp $(TOP_DIR)/reports/6_tile_clock_latency.txt $@
 
+# ---------------------------------------------------------------------------
+# Views of the routed top
+# ---------------------------------------------------------------------------
+
+# One session a corner, as for the tile. The extraction has one model, so
+# the typical view reads the slow corner's file.
+TOP_VIEWS       := $(TOP_DIR)/views
+TOP_VIEW_STAMPS := $(foreach corner,slow typical fast,$(TOP_VIEWS)/final_$(corner).stamp)
+top_spef         = $(TOP_DIR)/6_final_$(if $(filter fast,$(1)),fast,slow).spef
+
+$(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/6_final_fast.spef: $(TOP_DIR)/6_final.odb
+
+$(TOP_VIEWS)/final_%.stamp: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final_slow.spef flow/common/write_abstract.tcl constraints/ttag_top.views.sdc
+	mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
+	ABSTRACT_DESIGN=ttag_top ABSTRACT_CORNER=$* ABSTRACT_DB=$< ABSTRACT_SPEF=$(call top_spef,$*) \
+	ABSTRACT_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/ttag_tile_$*.lib" \
+	ABSTRACT_SDC=constraints/ttag_top.views.sdc ABSTRACT_DIR=$(TOP_VIEWS) ABSTRACT_TOP_LAYER=M9 \
+	$(OPENROAD) flow/common/write_abstract.tcl 2>&1 | tee $(TOP_DIR)/logs/6_views_$*.log
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+
+# Layout, abstract, timing views, netlist, parasitics and constraints of
+# both levels, from the routed databases
+HANDOFF_DIR := build/handoff
+
+define handoff_copy
+	mkdir -p $(HANDOFF_DIR)/$(1)/sdc
+	cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(HANDOFF_DIR)/$(1)/
+	cp constraints/$(1).*.sdc $(HANDOFF_DIR)/$(1)/sdc/
+endef
+
+.PHONY: handoff
+handoff: $(TOP_DIR)/6_final.gds $(TOP_VIEW_STAMPS) $(TILE_DIR)/6_final.gds $(TILE_FINAL_VIEWS)
+	rm -rf $(HANDOFF_DIR)
+	$(call handoff_copy,ttag_tile,$(TILE_DIR),$(TILE_VIEWS))
+	cp $(TILE_DIR)/6_final.spef $(HANDOFF_DIR)/ttag_tile/ttag_tile.spef
+	$(call handoff_copy,ttag_top,$(TOP_DIR),$(TOP_VIEWS))
+	cp $(TOP_DIR)/6_final_slow.spef $(HANDOFF_DIR)/ttag_top/ttag_top_slow.spef
+	cp $(TOP_DIR)/6_final_fast.spef $(HANDOFF_DIR)/ttag_top/ttag_top_fast.spef
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	cat $(HANDOFF_DIR)/MANIFEST.sha256
+
 # ===========================================================================
 # Targets
 # ===========================================================================
 
-.PHONY: top-all top-backend top-gds top-latency top-signoff top-drop
+.PHONY: top-all top-backend top-gds top-latency top-signoff top-drop top-views
 top-backend: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 top-gds: $(TOP_DIR)/6_final.gds
 top-latency: runs/ttag_top_clock_latency.txt
+top-views: $(TOP_VIEW_STAMPS)
 
 # Synthesis first, then every stage in order
 top-all: synth-top top-backend top-latency

@@ -123,6 +123,12 @@ foreach {pin root} $ram_clocks {
 detailed_placement
 global_connect
 
+# ---------------------------------------------------------------------------
+# Tile registers centred on the top's
+# ---------------------------------------------------------------------------
+
+source flow/top/centre_tiles.tcl
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree $report

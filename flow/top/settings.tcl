@@ -98,6 +98,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ram_master_name   fakeram_256x128
 
+# Tiles' registers are centred on the top's registers to within this many ps
+# at the slow corner, by buffers of this kind in front of each tile's clk pin
+set tile_centre_tolerance 8.0
+set tile_centre_buffer    BUFx4f_ASAP7_75t_L
+set tile_centre_rounds    4
+
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
