@@ -1,6 +1,8 @@
 name,figure,value
 ttag_tile,bench_cycles_per_crossing,28
 ttag_tile,bench_latency_cycles,62
+ttag_tile,bench_traffic_end_ns,243956
+ttag_tile,bench_traffic_start_ns,242267
 ttag_tile,bench_triplets_per_crossing,220
 ttag_tile,cell_area_um2,4282.04
 ttag_tile,core_area_um2,6496.38
@@ -10,7 +12,7 @@ ttag_tile,exceptions,5
 ttag_tile,hold_slack_ns,0.016879
 ttag_tile,max_delays_ns,10.891
 ttag_tile,period_ns,0.891
-ttag_tile,power_mw,0.578172
+ttag_tile,power_mw,15.3416
 ttag_tile,setup_slack_ns,0.093283
 ttag_tile,synth_cells,28161
 ttag_tile,timed_endpoints,23754
