@@ -10,13 +10,21 @@ TILE_PLACED_V   ?= build/ttag_tile/3_3_placed.v
 TILE_VT_DB      ?= build/ttag_tile/3_3_placed.odb
 TOP_VT_DB       ?= build/ttag_top/3_3_placed.odb
 
-# The top's scan netlist must be flat, with the tiles' cells inside it
+# A comma splits the arguments of expect_fail, so clock lists are variables
+TILE_SCAN_CLOCKS := clk,ring_clk
+
+# The top's scan netlist is flat, with the tiles' cells inside it
+TOP_SCAN_TOP_V   ?= build/ttag_top/6_final.v
+TOP_SCAN_TILE_V  ?= build/ttag_tile/6_final.v
 TOP_SCAN_NETLIST ?= build/ttag_top/ttag_top_flat.v
+TOP_SCAN_BUILD   ?= $(CHECKS_DIR)/scan_top
 # Chains 0 and 1 are the top's own, then two per tile in tile order
 TOP_SCAN_CLOCKS  := clk,ring_clk,clk,ring_clk,clk,ring_clk,clk,ring_clk,clk,ring_clk,clk,ring_clk,clk,ring_clk,clk,ring_clk,clk,ring_clk
+TOP_SCAN_SHIFT   := python3 scripts/scan_shift.py --top ttag_top --clocks $(TOP_SCAN_CLOCKS) --parallel --cone \
+                    --simulator verilator --model tb/fakeram_256x128.sv --threads $(CHECK_THREADS)
 
 .PHONY: check-xprop check-scan-tile check-scan-top check-vt
-.PHONY: check-xprop-bad check-scan-bad check-vt-bad checks checks-bad
+.PHONY: check-xprop-bad check-scan-bad check-scan-top-bad check-vt-bad checks checks-bad
 
 checks: check-xprop check-scan-tile check-vt
 checks-bad: check-xprop-bad check-scan-bad check-vt-bad
@@ -33,13 +41,21 @@ check-xprop: $(TILE_PLACED_V)
 # ---------------------------------------------------------------------------
 
 check-scan-tile: $(TILE_PLACED_V)
-	python3 scripts/scan_shift.py --netlist $< --top ttag_tile --clocks clk,ring_clk \
+	python3 scripts/scan_shift.py --netlist $< --top ttag_tile --clocks $(TILE_SCAN_CLOCKS) \
 	  --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/scan_tile
 
-check-scan-top:
-	@test -f $(TOP_SCAN_NETLIST) || { echo "FAIL scan_shift ttag_top: no flat netlist $(TOP_SCAN_NETLIST)"; exit 1; }
-	python3 scripts/scan_shift.py --netlist $(TOP_SCAN_NETLIST) --top ttag_top --clocks $(TOP_SCAN_CLOCKS) \
-	  --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/scan_top
+# The routed netlists are no prerequisites, because make would then rebuild
+# the tile and the top from their placement. The flat netlist is therefore
+# written again on every run, and a missing netlist fails the check.
+.PHONY: $(TOP_SCAN_NETLIST)
+$(TOP_SCAN_NETLIST):
+	@for netlist in $(TOP_SCAN_TOP_V) $(TOP_SCAN_TILE_V); do \
+	  test -f $$netlist || { echo "FAIL scan_shift ttag_top: no netlist $$netlist"; exit 1; }; \
+	done
+	python3 scripts/flatten_netlist.py $(TOP_SCAN_TOP_V) $(TOP_SCAN_TILE_V) --top ttag_top --output $@
+
+check-scan-top: $(TOP_SCAN_NETLIST)
+	$(TOP_SCAN_SHIFT) --netlist $< --build $(TOP_SCAN_BUILD)
 
 # ---------------------------------------------------------------------------
 # SLVT share and utilization, per partition
@@ -70,11 +86,24 @@ $(CHECKS_DIR)/scan_bad/%.v: tests/cases/scan_bad/%.txt tests/cases/scan_bad/brea
 
 check-scan-bad: $(CHECKS_DIR)/scan_bad/swap_link.v $(CHECKS_DIR)/scan_bad/hold_enable.v
 	$(call expect_fail,$(CHECKS_DIR)/scan_bad/swap_link.log,scan_shift, \
-	  python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_bad/swap_link.v --top ttag_tile --clocks clk,ring_clk \
+	  python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_bad/swap_link.v --top ttag_tile --clocks $(TILE_SCAN_CLOCKS) \
 	  --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/scan_bad/swap_link)
+	tail -1 $(CHECKS_DIR)/scan_bad/swap_link.log | grep -q "scan flops on no chain"
 	$(call expect_fail,$(CHECKS_DIR)/scan_bad/hold_enable.log,scan_shift, \
-	  python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_bad/hold_enable.v --top ttag_tile --clocks clk,ring_clk \
+	  python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_bad/hold_enable.v --top ttag_tile --clocks $(TILE_SCAN_CLOCKS) \
 	  --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/scan_bad/hold_enable)
+	tail -1 $(CHECKS_DIR)/scan_bad/hold_enable.log | grep -q "chain 1 shifts wrongly"
+
+$(CHECKS_DIR)/scan_top_bad/%.v: tests/cases/scan_bad/%.txt tests/cases/scan_bad/break_chain.py $(TOP_SCAN_NETLIST)
+	python3 tests/cases/scan_bad/break_chain.py $< $(TOP_SCAN_NETLIST) ttag_top $@
+
+check-scan-top-bad: $(CHECKS_DIR)/scan_top_bad/top_swap_link.v $(CHECKS_DIR)/scan_top_bad/top_hold_enable.v
+	$(call expect_fail,$(CHECKS_DIR)/scan_top_bad/top_swap_link.log,scan_shift, \
+	  $(TOP_SCAN_SHIFT) --netlist $(CHECKS_DIR)/scan_top_bad/top_swap_link.v --build $(CHECKS_DIR)/scan_top_bad/top_swap_link)
+	tail -1 $(CHECKS_DIR)/scan_top_bad/top_swap_link.log | grep -q "scan flops on no chain"
+	$(call expect_fail,$(CHECKS_DIR)/scan_top_bad/top_hold_enable.log,scan_shift, \
+	  $(TOP_SCAN_SHIFT) --netlist $(CHECKS_DIR)/scan_top_bad/top_hold_enable.v --build $(CHECKS_DIR)/scan_top_bad/top_hold_enable)
+	tail -1 $(CHECKS_DIR)/scan_top_bad/top_hold_enable.log | grep -q "chain 8 shifts wrongly"
 
 $(CHECKS_DIR)/vt_bad/ttag_tile_slvt.odb: $(TILE_VT_DB) tests/cases/vt_bad/swap_to_slvt.py
 	mkdir -p $(@D)
