@@ -176,6 +176,7 @@ clean-synth:
 
 include flow/tile/backend.mk
 include flow/common/checks.mk
+include flow/common/flat.mk
 include flow/top/backend.mk
 
 # ===========================================================================

@@ -100,10 +100,47 @@ Chain  Clock         Flops   Inversion
 1      ``ring_clk``  1513    inverting
 =====  ============  ======  ==========
 
-For the top, the script needs one flat netlist holding the top and its eight
-tiles, with 18 chains: chains 0 and 1 of the top, then two per tile.
+For the top, ``scripts/flatten_netlist.py`` first expands the eight tile
+instances into the top's netlist, prefixing each tile's nets and cells with
+its instance name. The top has 18 chains: chains 0 (``clk``) and 1
+(``ring_clk``) of its own, then chains 2 + 2t and 3 + 2t through tile t.
+Two options keep the run short at this size. With ``--parallel`` every chain
+of one clock shifts at the same time, each with its own pattern and its own
+comparison, and with ``--cone`` only the cells that feed the flops' ``SI``,
+``SE`` and clock pins and the scan outputs are simulated, with the flops'
+``D`` pins left open. The second is exact while ``scan_en`` is high, and a
+flop whose ``SE`` is low loads an open input and fails the comparison. The
+top runs in Verilator, whose copy of the cell library replaces the kit's flop
+and latch tables by two-state processes, because the tables race there.
 
-4. SLVT Share
+4. Clock Latency and Boundary Hold
+==================================
+
+``scripts/tile_clock_latency.tcl`` reports, for each tile and corner, the
+propagated latency from the ``clk`` port to the tile's pin plus the largest
+internal insertion of the tile's view, against the 590 ps cap. It also gives
+the spread over every register of the hierarchy: the top's registers by their
+own arrival, and the tiles' registers by the pin's arrival plus the view's
+shortest and longest insertion. The run fails when a tile is over the cap.
+``make top-latency`` runs it on the routed top with its extracted
+parasitics, and writes ``runs/ttag_top_clock_latency.txt``.
+
+``scripts/boundary_hold.py`` counts the hold buffers that the top put in
+front of each tile's inputs and behind each tile's outputs, and the longest
+chain of them, in ``runs/ttag_top_boundary_hold.txt``.
+
+5. Flat Timing
+==============
+
+``scripts/flat_timing.tcl`` times the top with the tiles' own gates instead
+of their views. One OpenSTA session per corner and mode reads the corner's
+libraries, the tile's and the top's final netlists, the top's parasitics and,
+for each tile instance, the tile's parasitics with ``read_spef -path``. A
+missing input, an unlinked instance or a tile without annotated parasitics
+fails the run before any timing. ``make flat-timing`` runs SS and FF in every
+mode and writes ``build/flat_timing``.
+
+6. SLVT Share
 =============
 
 Every standard cell of a partition is counted except taps, fill and decap.
@@ -113,7 +150,7 @@ the cells of each partition, and the check fails above that. Utilization is
 reported as the area of every cell but fill, macros included, over the core
 area.
 
-5. Bad Inputs
+7. Bad Inputs
 =============
 
 Each check is run on the bad inputs listed below by ``make ... checks-bad``,

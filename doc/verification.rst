@@ -128,7 +128,14 @@ Figure                      Value  Measurement
 ``max_latency_cycles``      62     Largest edge difference from a first beat to its
                                    object
 ``latency_cycles``          62     The same, which must be constant
+``traffic_start_ns``        -      Time at which the crossings begin, after the ring
+                                   load
+``traffic_end_ns``          -      Time at which the readout has drained
 ==========================  =====  =====================================================
+
+The last two bound the window in which the sign-off command measures power,
+so the ring load, during which the core clock is stopped, is left out. In
+the workload run they read 242,267 ns and 243,956 ns.
 
 4. Rules Chosen by the Testbench
 ================================

@@ -72,6 +72,13 @@ runs/ttag_top_clock_latency.txt: $(TOP_DIR)/6_final.odb scripts/tile_clock_laten
 	$(OPENROAD) -no_splash scripts/tile_clock_latency.tcl 2>&1 | tee $(TOP_DIR)/logs/6_clock_latency.log
 	cp $(TOP_DIR)/reports/6_tile_clock_latency.txt $@
 
+# Hold buffers that the top put at each tile's pins
+runs/ttag_top_boundary_hold.txt: $(TOP_DIR)/6_final.odb scripts/boundary_hold.py
+	openroad -no_init -no_splash -exit -python scripts/boundary_hold.py $< 2>&1 | tee $(TOP_DIR)/logs/6_boundary_hold.log
+	{ printf '# %s\n# ttag_top_boundary_hold.txt : written by scripts/boundary_hold.py\n# %s\n\n' \
+	    $$(printf '=%.0s' {1..75}) $$(printf '=%.0s' {1..75}); \
+	  sed -n '/^Database/,$$p' $(TOP_DIR)/logs/6_boundary_hold.log; } > $@
+
 # ---------------------------------------------------------------------------
 # Views of the routed top
 # ---------------------------------------------------------------------------
@@ -126,7 +133,7 @@ handoff: $(TOP_DIR)/6_final.gds $(TOP_VIEW_STAMPS) $(TILE_DIR)/6_final.gds $(TIL
 .PHONY: top-all top-backend top-gds top-latency top-signoff top-drop top-views
 top-backend: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 top-gds: $(TOP_DIR)/6_final.gds
-top-latency: runs/ttag_top_clock_latency.txt
+top-latency: runs/ttag_top_clock_latency.txt runs/ttag_top_boundary_hold.txt
 top-views: $(TOP_VIEW_STAMPS)
 
 # Synthesis first, then every stage in order
