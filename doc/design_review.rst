@@ -147,3 +147,79 @@ The first review recomputed the crossbar width, the slot count, the record
 layout, the latency sum, the tile area and pin counts, the SRAM pin escape
 and read timing, and the IR split, and found them consistent. These were
 hand estimates, and nothing was run for them.
+
+4. Results
+==========
+
+Each finding's run is listed below with its outcome on the current design.
+Bench runs are those of the sign-off command's ``bench`` check, which passed
+all ten runs (14 of 14 items) on the RTL of the freeze. Layout figures are
+from the top's second back-end run (see the run table), on placement
+parasitics unless a routed figure is named.
+
+.. list-table:: Results of the review runs
+   :header-rows: 1
+   :widths: 6 30 14 50
+
+   * - No.
+     - Run
+     - Outcome
+     - Figure
+   * - R1
+     - ``test=orbit``
+     - pass
+     - Ages 500 to 511 across the wrap of the crossing ID, returned unflagged.
+   * - R2
+     - ``test=collide``
+     - pass
+     - The three cases return the records that the scoreboard expects.
+   * - R3
+     - ``test=rst_core``, gate-level runs
+     - pass (RTL)
+     - Unwritten addresses flagged with no read. The gate-level runs of the
+       top wait for its sign-off run.
+   * - R4
+     - ``test=rst_ring``
+     - pass
+     - After a ring reset in mid-load and a reload, the read-back through
+       ``ring_out`` equals ``config.mem``.
+   * - R5
+     - Clock report of the top after global route
+     - pass on estimates
+     - The tiles' registers are centred within 7 ps of the top registers'
+       median (527.9 ps at SS), and every register of the hierarchy lies
+       between 495.4 and 582.9 ps. The routed figure and the sign-off
+       ``clocks`` check are open.
+   * - R6
+     - Placed timing of the merge, ``FIGURE latency_cycles``
+     - pass
+     - Setup +9.3 ps at SS after the tree, latency 62 in every crossing.
+   * - R7
+     - Global-route congestion of the top
+     - pass
+     - No overflow on M2 to M7, 17.84% of the resources used.
+   * - R8
+     - Per-tile clock latency report
+     - pass on estimates
+     - Every tile's registers at most 553.9 ps at SS against 590 ps, the
+       hierarchy spread 87.5 ps against 100 ps (``5_1_groute``, placement
+       parasitics). The routed report is open.
+   * - R9
+     - Flat timing at FF, hold buffers per tile
+     - see the run table
+     - Flat timing of the globally routed top through all eight tiles, and
+       the hold buffers at each tile's pins, in the top back-end record.
+   * - S1
+     - ``test=readout`` on the ``gaps`` case
+     - pass
+     - The L1A for 100 returns crossing 100's record.
+   * - S2
+     - ``test=rst_core``
+     - pass
+     - First beat and L1A at R + 3 ignored, at R + 4 accepted.
+   * - S3
+     - ``test=sparse``
+     - pass
+     - The objects of the one-candidate crossing and of the crossings with
+       no disjoint pair equal the model's.
+

@@ -11,11 +11,16 @@ Top Back End Run
 
 The top runs from synthesis to GDS with ``make top-all``, which builds
 the netlist and then each stage below in order. Every stage is an
-OpenROAD script with ``-threads 8`` that saves its database in
-``build/ttag_top/``, so a later run can restart from the last one. Timing
-after the tree is repaired at the slow (SS) and the fast (FF) corner
-together. This run was given other tile views on make's command line
-(``TILE_VIEWS=build/ttag_top/dev/tile_views``, section 4.1).
+OpenROAD script that saves its database in ``build/ttag_top/``, so a later
+run can restart from the last one. Timing after the tree is repaired at the
+slow (SS) and the fast (FF) corner together.
+
+Two runs have been made. The first used views written from the tile's
+post-tree database (``TILE_VIEWS``, section 4.1) and stopped at the start
+of detailed routing. The second restarted from the first's placed database
+with the routed tile's final views and the tile centring of section 4.5.
+The stage times below are the second run's, with ``-threads 8`` up to
+global route and ``-threads 10`` for detailed routing.
 
 ===================  ==============================  ==========================================  ========
 Stage                Script                          Content                                     Time
@@ -26,17 +31,18 @@ synthesis            ``make synth-top``              Yosys through ORFS         
 ``3_1_global``       ``flow/top/global_place.tcl``   taps, scan, regions, global placement       270 s
 ``3_2_repair``       ``flow/top/repair.tcl``         ties, slew and length, setup (SS)           51 s
 ``3_3_placed``       ``flow/top/detail_place.tcl``   legal placement                             27 s
-``4_1_tree``         ``flow/top/cts.tcl``            clock trees, SRAM clocks re-hung            about 360 s
-``4_cts``            ``flow/top/cts.tcl``            SDC again, setup and hold repair            2,724 s
-``5_1_groute``       ``flow/top/global_route.tcl``   global route, repair, antenna check         1,990 s
-``5_2_route``        ``flow/top/detail_route.tcl``   detailed route                              stopped
+``4_1_tree``         ``flow/top/cts.tcl``            clock trees, SRAM clocks, tile centring     about 600 s
+``4_cts``            ``flow/top/cts.tcl``            SDC again, setup and hold repair            about 2,800 s
+``5_1_groute``       ``flow/top/global_route.tcl``   global route, repair, antenna check         1,689 s
+``5_2_route``        ``flow/top/detail_route.tcl``   detailed route                              running
 ``6_final``          ``flow/top/finish.tcl``         fill, DEF, netlist, SPEF, final timing      not run
 GDS                  ``def2stream.py``               cells, tile GDS, empty SRAM cells           not run
 ===================  ==============================  ==========================================  ========
 
-The power stage is mostly ``check_power_grid``, which takes about five
-minutes a net on the M1 and M2 rails and now runs once for each net at the
-end of the stage.
+The first four rows are the first run's, whose databases the second run
+kept. The power stage is mostly ``check_power_grid``, which takes about
+five minutes a net on the M1 and M2 rails and runs once for each net at
+the end of the stage.
 
 2. Power Grid
 =============
@@ -133,56 +139,62 @@ Fed one level higher, the SRAMs lie inside the registers' range.
 
 ``scripts/tile_clock_latency.tcl`` gives the latency of each tile's
 registers (port to tile pin, plus the view's internal insertion) and the
-spread over every register of the hierarchy. On the repaired tree
-(``4_cts``, placement parasitics) it reads as below, against 590 ps and
-100 ps.
+spread over every register of the hierarchy, against 590 ps and 100 ps.
+The table gives the first run's ``4_cts`` on the post-tree tile views and
+the second run's ``4_cts`` and ``5_1_groute`` on the final views, all on
+placement parasitics (``runs/ttag_top_clock_latency.txt`` holds the last).
 
-=========  ===========  ===========  ==============  ==============  ===========
-Corner     Top min      Top max      Tile min        Tile max        Spread
-=========  ===========  ===========  ==============  ==============  ===========
-SS         497.4 ps     579.0 ps     475.7 ps        527.8 ps        103.4 ps
-TT         395.5 ps     469.6 ps     379.8 ps        426.8 ps        89.8 ps
-FF         338.4 ps     409.8 ps     325.4 ps        371.5 ps        84.4 ps
-=========  ===========  ===========  ==============  ==============  ===========
+================================  ===========  ===========  ===========  ===========  ===========
+Database, SS                      Top min      Top max      Tile min     Tile max     Spread
+================================  ===========  ===========  ===========  ===========  ===========
+first run, ``4_cts``              497.4 ps     579.0 ps     475.7 ps     527.8 ps     103.4 ps
+second run, ``4_cts``             494.5 ps     579.0 ps     504.9 ps     553.6 ps     84.5 ps
+second run, ``5_1_groute``        495.4 ps     582.9 ps     506.1 ps     553.9 ps     87.5 ps
+================================  ===========  ===========  ===========  ===========  ===========
 
-Every tile's latency is within 590 ps at every corner. The port to tile
-pin part is 345 to 364 ps at SS, against the 330 ps of the plan, and the
-tile adds 164 ps. The spread at SS is 3.4 ps over the 100 ps of the plan.
-The latest registers are in the west strip (u_readout and u_jet_align,
-up to 579 ps), and ``-balance_levels`` left every latency unchanged.
+At ``5_1_groute`` the spread is 81.5 ps at TT and 79.6 ps at FF, and every
+tile's registers lie within 590 ps at every corner. The port to tile pin
+part is 380 to 391 ps at SS after the centring buffers, and the final
+views add 124 to 162 ps inside the tile. The latest registers remain the
+gated branches of the merge and the readout, section 4.6.
 
 3.3 Timing by stage
 -------------------
 
 The figures below are the flow's SDC, with ideal clocks before the tree,
 placement estimates up to ``4_cts`` and global-route estimates after it.
+The placement rows are common to both runs.
 
 =====================  ===========  ===========  ===========  ===========
-Stage                  SS setup     SS hold      FF setup     FF hold
+Stage, second run      SS setup     SS hold      FF setup     FF hold
 =====================  ===========  ===========  ===========  ===========
 ``3_3_placed`` (SS)    +2.1 ps      not timed    not timed    not timed
 tree, ideal budgets    -403.7 ps    -551.8 ps    -111.5 ps    -400.4 ps
-tree, budgets again    -59.7 ps     -88.2 ps     +219.9 ps    -83.4 ps
-setup repaired         +10.3 ps     -88.2 ps     +228.0 ps    -83.4 ps
-``4_cts`` repaired     +13.1 ps     +23.5 ps     +235.8 ps    +8.6 ps
-global route           -24.0 ps     +7.0 ps      +238.9 ps    -14.3 ps
-``5_1_groute``         -9.3 ps      +4.2 ps      +243.2 ps    -16.1 ps
+tree, budgets again    -77.4 ps     -91.7 ps     +224.1 ps    -86.1 ps
+setup repaired         +10.0 ps     -91.7 ps     +229.6 ps    -86.1 ps
+``4_cts`` repaired     +9.3 ps      +25.7 ps     +233.7 ps    +9.2 ps
+global route           -30.1 ps     +9.8 ps      +223.0 ps    -30.9 ps
+``5_1_groute``         -12.5 ps     +38.4 ps     +223.3 ps    +9.0 ps
 =====================  ===========  ===========  ===========  ===========
 
-TNS is zero in ``4_cts``. Hold repair inserted 9,122 buffers (1.4% of
-the area). Global routing from M2 to M7 on the denser grid ends with no
-overflow::
+TNS is zero in ``4_cts``, where hold repair inserted 8,197 buffers (1.4%
+of the area) for 6,728 endpoints, against 9,122 in the first run. At
+global route, setup repair inserted 60 buffers and hold repair 499 more.
+Global routing from M2 to M7 ends with no overflow::
 
-   Total          6630118       1155141           17.42%             0 /  0 /  0
-   [INFO GRT-0018] Total wirelength: 788756 um
+   M2             1215710        322913           26.56%             0 /  0 /  0
+   M7              783691         22400            2.86%             0 /  0 /  0
+   Total          6630128       1183123           17.84%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 810675 um
 
-At global route the setup repair cleared 90 endpoints (+0.03 ps), and
-hold repair then added 2,029 buffers for 1,348 endpoints. The incremental
-route after their placement moved the estimates again, and the saved
-database misses by -9.3 ps (TNS -127.8 ps) at SS setup and -16.1 ps
-(TNS -536.8 ps) at FF hold. It has no overflow (17.86% of the resources,
-812,078 um of wire), check_antennas finds nothing, and the design area
-is 72,458 um2 (70%).
+The saved database misses setup by -12.5 ps (TNS -346.9 ps) at SS and
+meets hold by +9.0 ps at FF, with a design area of 72,401 um2 (70%). The
+worst setup path runs from the centre merge's gated output list into
+``u_pair_select``, launched at 595 ps through the gate and captured at
+482 ps on the free tree (section 4.6).
+
+For comparison, the first run ended at -9.3 ps SS setup and -16.1 ps FF
+hold on the post-tree tile views.
 
 4. Runs That Decided Something
 ==============================
@@ -199,8 +211,9 @@ the registers came 2.8 to 3.3 ns late::
 
 The run therefore used views written from the tile's post-tree database
 with its tree propagated (clk 6.5 fF, insertion 131 to 164 ps at SS),
-through ``TILE_VIEWS``. A run on the tile's final views needs the
-tile's ``tile-views-final`` first.
+through ``TILE_VIEWS``. The second run uses the final views, written one
+corner a session from the routed tile and its extracted parasitics, whose
+internal insertion is 124 to 162 ps at SS.
 
 4.2 Reset to the tiles
 ----------------------
@@ -240,20 +253,63 @@ so its first pass took about 40 minutes::
 A second run from ``4_1_tree`` with ``-allow_setup_violations`` was no
 faster, since it also re-times after each buffer.
 
+4.5 Tile centring
+-----------------
+
+The tree builder aims each tile's clock pin at the top registers' latency
+less the view's longest internal insertion. With the final views, whose
+shortest insertion is 38 ps below the longest, the middle of each tile's
+registers came 26.7 to 42.8 ps before the top registers' median of
+528.7 ps::
+
+   [INFO FLW-0042] round 0: u_tile3 registers centred 42.8 ps before the top registers' median of 528.7 ps
+
+``flow/top/centre_tiles.tcl`` now puts a BUFx4f in front of each tile's
+clock pin, one round at a time, until the middle of its registers lies
+within 8 ps of the median. Two rounds gave -6.9 to +2.8 ps, and the
+hierarchy spread at ``4_cts`` fell from 103.4 to 84.5 ps. Setup after
+the tree was +9.3 ps against +13.1 ps in the first run, and hold repair
+needed 925 fewer buffers.
+
+4.6 Gated branches
+------------------
+
+The builder balances the branches behind the 37 clock gates only
+coarsely. The registers behind the centre merge's output gate are clocked
+at 595 ps at SS on global-route parasitics, against 482 ps for the
+``u_pair_select`` registers that they feed, which sets the worst setup
+path of ``5_1_groute``. ``-balance_levels`` had left every latency
+unchanged in the first run. The planned H-tree with the gates at its
+taps was not built.
+
+4.7 Synthesis rebuilt
+---------------------
+
+During the second run a development make target was given the top's
+``5_1_groute.odb`` as an input, so make traced it back to synthesis and
+deleted the top's synthesis results before the job was stopped. The top
+was synthesized again from the frozen RTL with the same settings
+(``make synth-top``). The new netlist has 49,087 cells, 17 more than the
+49,070 instances that the floorplan read from the netlist of 10:35, which
+was synthesized before the internal assertions were removed from the
+RTL. The layout keeps the earlier netlist, and ``files.synth`` of the
+sign-off configuration is now the new one. The sign-off check ``equiv``
+compares the final netlist with ``files.synth`` register by register, and
+``rtl`` compares it with the RTL, so both will judge the layout against a
+second synthesis of the same RTL.
+
 5. Not Done
 ===========
 
 The following were not built or not checked, and each stands in the
 pending list with its reason.
 
-- Detailed routing, fill, extraction, the final netlist, SPEF and GDS of
-  the top. Detailed routing was stopped a few minutes in. The last saved
-  database is ``5_1_groute.odb``, and ``make top-backend`` continues from
-  it.
-- The per-tile latency on the routed top (``make top-latency``), and the
-  picture of the routed top. The latency of section 3.2 is from
-  ``4_cts``, in ``runs/ttag_top_clock_latency.txt``.
-- A sign-off run of the top. The tile has no whole sign-off run yet, so
-  the check levels could not pass either.
-- Flat timing through the tiles, and the double-width rule and H-tree of
-  the plan.
+- Detailed routing of the second run was still running when this record
+  was written, and fill, extraction, the final netlist, SPEF, GDS and the
+  views of the routed top wait for it. ``make top-backend`` continues from
+  ``5_1_groute.odb``.
+- The per-tile latency and the boundary hold report on the routed top
+  (``make top-latency``), flat timing on its extracted parasitics, and the
+  picture of the routed top.
+- A sign-off run of the top.
+- The double-width rule and the H-tree of the plan.

@@ -16,47 +16,52 @@ ring.
 ## Status
 
 The design is **not signed off**. The tile (`ttag_tile`) is signed off:
-its whole sign-off run, after a scripted ECO on the routed database, ends
-with SIGNOFF PASS (26 checks passed, 8 not applicable). The top is placed
-at 891 ps and has its clock tree and global route, but no detailed route,
-GDS or sign-off run yet. Every open item of the top stands in
-`signoff/pending` with its figure. The table below gives
-the targets of the specification against the measured figures, with the
-run and commit behind each. Slack is at SS (0.63 V, 100 C) with 5% derates
-and 27 ps of setup uncertainty.
+its whole sign-off run ends with SIGNOFF PASS (26 checks passed, 8 not
+applicable), last run with `signoff` 1.6d at `b1e52ac`. The top
+(`ttag_top`) has its clock tree and a global route with no overflow on the
+routed tile's views, but no detailed route, GDS or sign-off run yet: its
+detailed routing was running when this README was written. Every open
+item of the top stands in `signoff/pending` with its figure. The table
+below gives the targets of the specification against the measured
+figures, with the run and commit behind each. Slack is at SS (0.63 V,
+100 C) with 5% derates and 27 ps of setup uncertainty, hold at FF.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 891 ps | tile routed: setup +93.2 ps (SS), hold +16.9 ps (FF), extracted | tile sign-off run, `577ec57` |
-| | | top placed: setup +2.1 ps (SS, ideal clocks) | top placement, `6d608ee` |
-| | | top after the tree and repair: setup +13.1 ps (SS), hold +8.6 ps (FF); at global route -9.3 ps (SS) and -16.1 ps hold (FF), open | top back-end record, `6d608ee` |
-| Throughput | 28 cycles per crossing | 28 | bench `test=workload`, `0f07cb0` |
-| Triplets scored | 220 per crossing | 220 | bench `test=workload`, `0f07cb0` |
-| Latency | at most 64 cycles, constant | 62 in every crossing | bench `test=workload`, `0f07cb0` |
-| Size | about 210,000 cells as placed | 8 x 28,087 (placed tile) + 51,723 (placed top) = 276,419; 32,655 per tile after hold repair | synthesis and placement records, `6d608ee` |
+| Clock | 891 ps | tile routed: setup +93.3 ps (SS), hold +16.9 ps (FF), extracted | tile sign-off run, `b1e52ac` |
+| | | top after the tree: setup +9.3 ps, hold +9.2 ps; at global route -12.5 ps setup (TNS -346.9 ps), +9.0 ps hold, open | top back-end record, second run, `b1e52ac` |
+| | | flat through the eight tiles at global route: see `runs/top_backend.rst`, section 4.8 | `make flat-timing` (development inputs) |
+| Throughput | 28 cycles per crossing | 28 | bench `test=workload`, `b1e52ac` |
+| Triplets scored | 220 per crossing | 220 | bench `test=workload`, `b1e52ac` |
+| Latency | at most 64 cycles, constant | 62 in every crossing | bench `test=workload`, `b1e52ac` |
+| Size | about 210,000 cells as placed | 8 x 28,087 (placed tile) + 51,723 (placed top) = 276,419 (open) | synthesis and placement records, `6d608ee` |
+| Die | outline of the placed top | 552.2 x 192.46 um = 106,276 um2 | top floorplan, `6d608ee` |
 | Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | tile placement, `c1fa27a` |
 | SLVT share | at most 35% per partition | tile 14.9% (routed), top 25.1% (placed) | `check-vt`, `0f07cb0` |
-| Clock insertion | at most 590 ps | tile 128.5 to 170.0 ps (SS); every register of the hierarchy 476 to 579 ps at SS on placement parasitics | tile sign-off, `runs/ttag_top_clock_latency.txt` |
-| Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 103.4 ps over the hierarchy at SS, 84.4 ps at FF (open) | same |
-| Static IR drop | tile 1%, top 2% | tile 0.008% (sign-off, with the activity caveat below); top estimate 1.04% VDD, 1.41% VSS | tile sign-off; top drop estimate |
-| Routing | no overflow, no DRC | tile 0 violations, DRC clean, LVS clean; top global route 0 overflow, no detailed route yet | tile sign-off; top back-end record |
-| Coverage | 90% lines and branches | 100% and 100% | tile sign-off run |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/ttag_tile.toml --record` |
-| Scan shift | every chain | tile: 2,412 and 1,513 flops, 0 mismatches on the final netlist; top: not run | `scripts/scan_shift.py` on `6_final.v`, `fc4a59f` |
+| Clock insertion | at most 590 ps | tile 128.5 to 170.0 ps (SS); every tile register at most 553.9 ps at SS on the globally routed top, placement parasitics | `scripts/tile_clock_latency.tcl` on `5_1_groute`, `c4f70a0` |
+| Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 87.5 ps over the hierarchy at SS, 79.6 ps at FF, on the same estimates; routed figure open | same |
+| Power | (no limit) | tile 15.34 mW over the workload's crossings | tile sign-off run, `b1e52ac` |
+| Static IR drop | tile 1%, top 2% | tile 0.22%; top estimate 1.04% VDD, 1.41% VSS on the first run's placement | tile sign-off; top drop estimate |
+| Routing | no overflow, no DRC | tile DRC and LVS clean; top global route 0 overflow (17.84%), detailed route open | tile sign-off; top back-end record |
+| Coverage | 90% lines and branches | 100% and 100% | tile sign-off run, `b1e52ac` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/ttag_tile.toml --record`, `b1e52ac` |
+| Scan shift | every chain | tile: 2,412 and 1,513 flops, 0 mismatches on the final netlist; top: 18 chains (7,740, 28, then 2,412 and 1,513 per tile), 0 mismatches on the globally routed netlist | `check-scan-tile`, `check-scan-top`, `c4f70a0` |
 | Four-state reset | no unknown control output | RTL and placed tile: none unknown | `scripts/reset_xcheck.py`, `02a043e` |
 | Mutants | 85% of 30, 14 of 20 in control | 26 of 30, 18 of 20 (top draw) | CI function run, `0f07cb0` |
 
-The tile's first whole run failed `gatesim` (an assertion of the top's RTL
-around the tile fired before reset, since removed in `0f07cb0`),
-`electrical` (three ports without a buffer of their own, mended by
-`flow/tile/eco.tcl`) and `record`; the final run with `--record` passed
-every check and wrote `runs/signoff.csv`. The tile's power comes from the
-workload run's whole window, most of which is the ring load with the core
-clock stopped, so its power (0.58 mW) and drop figures understate the
-core's activity.
+The tile's power is taken over the workload run's crossings and readout
+(`FIGURE traffic_start_ns` to `traffic_end_ns`), since the whole run is
+mostly the ring load with the core clock stopped. Over the whole run the
+tile read 0.58 mW.
 
-RTL freeze is not declared: the readout was changed for timing on this
-pass, and the top has not yet been routed.
+## RTL Freeze
+
+The RTL is frozen at `0f07cb0`, the last commit that changed `rtl/`. After
+the freeze, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The layout of the top was placed from
+a synthesis of `6d608ee`, whose RTL differs from the freeze only by
+internal assertions, and the top's synthesis netlist was written again
+from the frozen RTL (top back-end record, section 4.7).
 
 ## Documents
 
@@ -96,6 +101,17 @@ check (which must also reject a bad settings file).
 | `make top-STAGE` | top stage `flow/top/STAGE.tcl` |
 | `make early` | `signoff run --early` on both levels |
 | `make check-floorplan` | floorplan and scan targets of the placed tile |
+| `make tile-final`, `make tile-signoff` | tile from placement to GDS and its final views, then its sign-off run |
+| `make top-backend`, `make top-signoff` | top from its placed database to GDS, then its sign-off run |
+| `make top-latency` | per-tile clock latency and boundary hold buffers of the routed top |
+| `make checks`, `make checks-bad` | four-state reset, tile scan shift and SLVT checks, and their bad inputs |
+| `make check-scan-top`, `make check-scan-top-bad` | scan shift through the top's 18 chains, and its bad inputs |
+| `make flat-timing`, `make flat-timing-bad` | flat timing through the eight tiles at SS and FF, and its bad input |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the project's checks and the hand-off |
+
+The project's own checks are described in `doc/checks.rst`. The sign-off
+command judges everything else, and no project script repeats its checks.
 
 `build/` is a scratch folder (a link to a cache folder is fine). Nothing
 under it is committed.
