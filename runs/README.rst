@@ -32,12 +32,16 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 9      top, scan enable false            global route     -98.0      -2,747       -          0         -      70,908       51,775
 10     top, readout re-pipelined         placement        +2.1       0            -          -         -      70,962       51,723
 11     top, readout re-pipelined         clock tree       +10.3      0            -88.2      -         -      72,301       -
+12     top, final tile views, centred    clock tree       +9.3       0            +9.2       -         -      72,270       -
+13     top, final tile views, centred    global route     -12.5      -346.9       +9.0       0         -      72,401       68,245
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7 are the tile's and 8 to 11 the top's. Run 7's figures are the
+Runs 1 to 7 are the tile's and 8 to 13 the top's. Runs 12 and 13 are the
+top's second back-end run, restarted from run 10's placement with the
+routed tile's views. Run 7's figures are the
 sign-off command's (``setup_slack_ns``, ``hold_slack_ns``,
 ``drc_violations``, ``cell_area_um2``, ``placed_cells``); the others are
-the flow's own reports. Runs 8 to 11 time the tiles by their Liberty views.
+the flow's own reports. Runs 8 to 13 time the tiles by their Liberty views.
 
 2. Records
 ==========

@@ -298,6 +298,77 @@ compares the final netlist with ``files.synth`` register by register, and
 ``rtl`` compares it with the RTL, so both will judge the layout against a
 second synthesis of the same RTL.
 
+4.8 Flat timing at global route
+-------------------------------
+
+``scripts/flat_timing.tcl`` was run on the second run's ``5_1_groute``
+database with its development inputs: the top's netlist written from the
+database, the top's wires from placement estimates (no extraction yet),
+and the routed tile's netlist and parasitics for each of the eight
+copies. Each corner took about 27 minutes at 4.2 GB. The verdict reads
+``DEV``, never ``PASS``, on such inputs::
+
+   DEV flat_timing slow: development inputs, negative slack in func setup -24.2 ps, ring setup -24.2 ps
+   DEV flat_timing fast: development inputs, negative slack in func hold -3.7 ps, ring hold -3.7 ps
+
+================  ===========  ===========  ===========  ===========  ==============  ==============
+Corner, mode      Setup WNS    Setup TNS    Hold WNS     Hold TNS     Across, setup   Across, hold
+================  ===========  ===========  ===========  ===========  ==============  ==============
+SS, func          -24.2 ps     -199.2 ps    +28.5 ps     0            +110.0 ps       +28.5 ps
+SS, shift         +237.4 ps    0            +40.2 ps     0            +1,212.0 ps     +86.9 ps
+FF, func          +216.5 ps    0            -3.7 ps      -3.7 ps      +304.2 ps       -3.7 ps
+FF, shift         +538.1 ps    0            +9.3 ps      0            +1,441.3 ps     +9.3 ps
+================  ===========  ===========  ===========  ===========  ==============  ==============
+
+The ring mode equals the functional one. The 26 setup misses at SS lie
+inside the top, where the views give -12.5 ps on global-route
+parasitics; flat timing used placement estimates for the top's wires.
+The one hold miss crosses a tile's pin on the ring clock::
+
+   func   hold       -3.7 ps  u_ring_top/orbit[11]$_DFFE_PP_/QN -> u_tile0/u_ring/tree_config[0]$_DFF_P_/D
+
+The abstract timing of the same database met hold at FF by +9.0 ps, so
+the tile's view hides about 13 ps on this path. The ring clock reaches
+the tiles' pins over about 116 ps of skew (245 to 362 ps at SS), and the
+register ring's first stage in each tile is a bare register pair with
+``u_ring_top``. The hold buffers that the top put at each tile's pins
+are counted by ``scripts/boundary_hold.py``::
+
+   Tile      Inputs  Padded  Buffers  Longest  Outputs  Padded  Buffers  Longest
+   u_tile0       90       1        1        1      100       4        4        1
+   u_tile1       90       0        0        0      100      44      138        4
+   u_tile4       90       1        3        3      100      10       10        1
+   u_tile5       90       0        0        0      100      44       77        2
+   hold buffers at tile pins: 333 of 11959 in the top
+
+A larger hold margin on the ring paths into the tiles, set at the top, is
+the fix to carry into the next run. The ring_clk to clk crossing is bounded by ``set_max_delay`` with no
+hold check in every mode, as the tile's own constraints require.
+
+4.9 Detailed routing
+--------------------
+
+Detailed routing of ``5_1_groute`` runs with ``-threads 10`` at about
+31 GB. Its violations by iteration are listed below.
+
+=========  ==========  ===========
+Iteration  Time        Violations
+=========  ==========  ===========
+0          44 min      30,066
+1          53 min      7,308
+2          about 30    about 5,700
+=========  ==========  ===========
+
+After the first iteration, most violations are on M2 (2,535 end-of-line
+keep-outs, 623 end-of-line and 368 shorts) and on M3 and M4::
+
+   eolKeepOut           0   2535      0    367      0    746      0     33      0      3
+
+The tile, at 66% utilization, routed clean. The top is at 69.5% with
+8,696 hold buffers. Where the markers lie will be known from the router's
+report at the end of the run, and lower density where they gather is the
+first thing to try if routing does not converge.
+
 5. Not Done
 ===========
 

@@ -30,14 +30,14 @@ figures, with the run and commit behind each. Slack is at SS (0.63 V,
 |---|---|---|---|
 | Clock | 891 ps | tile routed: setup +93.3 ps (SS), hold +16.9 ps (FF), extracted | tile sign-off run, `b1e52ac` |
 | | | top after the tree: setup +9.3 ps, hold +9.2 ps; at global route -12.5 ps setup (TNS -346.9 ps), +9.0 ps hold, open | top back-end record, second run, `b1e52ac` |
-| | | flat through the eight tiles at global route: see `runs/top_backend.rst`, section 4.8 | `make flat-timing` (development inputs) |
+| | | flat through the eight tiles at global route, top wires estimated: -24.2 ps setup (SS), -3.7 ps hold (FF) on one ring path into `u_tile0`, open | `scripts/flat_timing.tcl`, top back-end record, section 4.8 |
 | Throughput | 28 cycles per crossing | 28 | bench `test=workload`, `b1e52ac` |
 | Triplets scored | 220 per crossing | 220 | bench `test=workload`, `b1e52ac` |
 | Latency | at most 64 cycles, constant | 62 in every crossing | bench `test=workload`, `b1e52ac` |
 | Size | about 210,000 cells as placed | 8 x 28,087 (placed tile) + 51,723 (placed top) = 276,419 (open) | synthesis and placement records, `6d608ee` |
 | Die | outline of the placed top | 552.2 x 192.46 um = 106,276 um2 | top floorplan, `6d608ee` |
 | Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | tile placement, `c1fa27a` |
-| SLVT share | at most 35% per partition | tile 14.9% (routed), top 25.1% (placed) | `check-vt`, `0f07cb0` |
+| SLVT share | at most 35% per partition | tile 14.9% (routed); top 19.4% of 68,245 cells, utilization 69.5% (globally routed, second run) | `scripts/vt_share.py`, `c4f70a0` |
 | Clock insertion | at most 590 ps | tile 128.5 to 170.0 ps (SS); every tile register at most 553.9 ps at SS on the globally routed top, placement parasitics | `scripts/tile_clock_latency.tcl` on `5_1_groute`, `c4f70a0` |
 | Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 87.5 ps over the hierarchy at SS, 79.6 ps at FF, on the same estimates; routed figure open | same |
 | Power | (no limit) | tile 15.34 mW over the workload's crossings | tile sign-off run, `b1e52ac` |
