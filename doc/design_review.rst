@@ -206,9 +206,12 @@ parasitics unless a routed figure is named.
        parasitics). The routed report is open.
    * - R9
      - Flat timing at FF, hold buffers per tile
-     - see the run table
-     - Flat timing of the globally routed top through all eight tiles, and
-       the hold buffers at each tile's pins, in the top back-end record.
+     - miss on estimates
+     - Flat timing of the globally routed top through all eight tiles, with
+       the top's wires estimated, misses hold by 3.7 ps at FF on one ring
+       path into ``u_tile0``, which the views met by 9.0 ps. The core
+       clock's boundary paths meet hold at FF, and the top put 333 hold
+       buffers at the tiles' pins (top back-end record, section 4.8).
    * - S1
      - ``test=readout`` on the ``gaps`` case
      - pass
