@@ -9,26 +9,36 @@ Project-Owned Checks
 1. Scope
 ========
 
-Three checks that the sign-off command does not make are run by the project's
-own scripts: a four-state simulation after reset, a shift simulation through
-every scan chain, and the SLVT share of each partition. Each prints one
-closing line that begins with ``PASS`` or ``FAIL`` and the check's name, and
-exits with a non-zero status on a failure or when it cannot run. A simulation
-that does not reach its end is a failure.
+Five checks that the sign-off command does not make are run by the
+project's own scripts: a four-state simulation after reset, a shift
+simulation through every scan chain, the clock latency of every tile and
+its spread over the hierarchy, flat timing through the eight tiles, and the
+SLVT share of each partition. Each prints one closing line that begins with
+``PASS`` or ``FAIL`` and the check's name, and exits with a non-zero status
+on a failure or when it cannot run. A simulation that does not reach its
+end is a failure. Flat timing on development inputs prints ``DEV`` instead,
+never ``PASS``.
 
 The targets are listed below. They are run from the repository root as
-``make -f Makefile -f flow/common/checks.mk TARGET``, and every output goes
-to ``build/checks``.
+``make TARGET``, and every output goes to ``build/checks``, except flat
+timing (``build/flat_timing``) and the latency reports, which are copied
+into ``runs/``.
 
-===================  ====================================  ============================
-Target               Input                                 Script
-===================  ====================================  ============================
-``check-xprop``      RTL and placed tile netlist           ``scripts/reset_xcheck.py``
-``check-scan-tile``  placed tile netlist                   ``scripts/scan_shift.py``
-``check-scan-top``   flat top netlist with its tiles       ``scripts/scan_shift.py``
-``check-vt``         placed tile and top databases         ``scripts/vt_share.py``
-``checks-bad``       the bad inputs of section 5           all three
-===================  ====================================  ============================
+=======================  ====================================  ================================
+Target                   Input                                 Script
+=======================  ====================================  ================================
+``check-xprop``          RTL and placed tile netlist           ``scripts/reset_xcheck.py``
+``check-scan-tile``      placed tile netlist                   ``scripts/scan_shift.py``
+``check-scan-top``       routed top and tile netlists          ``scripts/flatten_netlist.py``,
+                                                               ``scripts/scan_shift.py``
+``top-latency``          routed top database and parasitics    ``scripts/tile_clock_latency.tcl``,
+                                                               ``scripts/boundary_hold.py``
+``flat-timing``          routed netlists and parasitics        ``scripts/flat_timing.tcl``
+``check-vt``             placed tile and top databases         ``scripts/vt_share.py``
+``checks-bad``           the bad inputs of section 7           reset, tile scan and SLVT checks
+``check-scan-top-bad``   the top's bad scan inputs             ``scripts/scan_shift.py``
+``flat-timing-bad``      one tile without parasitics           ``scripts/flat_timing.tcl``
+=======================  ====================================  ================================
 
 2. Four-State Reset Check
 =========================
@@ -163,4 +173,21 @@ Input                                              Fault
 ``tests/cases/scan_bad/swap_link``                 two neighbours in chain 0 exchange ``SI``
 ``tests/cases/scan_bad/hold_enable``               one flop of chain 1 has ``SE`` tied low
 ``tests/cases/vt_bad/swap_to_slvt``                every second LVT cell of the tile made SLVT
+``tests/cases/scan_bad/top_swap_link``             two neighbours in the top's chain 0 exchange ``SI``
+``tests/cases/scan_bad/top_hold_enable``           one flop of chain 8 in ``u_tile3`` with ``SE``
+                                                   tied low
+``flat-timing-bad``                                ``u_tile3`` left without its parasitics
 =================================================  ===========================================
+
+Each bad target also checks the reason on the closing line, so an input
+that fails for another cause (a wrong argument, a missing file) does not
+count. The bad inputs were seen to fail as below::
+
+   FAIL scan_shift ttag_top: 1 scan flops on no chain, first u_cand_merge/g_column[0].u_column/list[118]$_DFF_P_
+   FAIL scan_shift ttag_top: chain 8 shifts wrongly: clk length 2412 compared 13068 mismatches 6491 unknown 0
+   FAIL flat_timing slow: func: drivers without parasitics: 32272 in u_tile3
+
+The tile's scan targets had been failing on their clock list, which a comma
+split inside the make function, rather than on the broken chain. The clock
+lists are now make variables, and the tile's hold case fails with
+``chain 1 shifts wrongly`` and 762 mismatches.
