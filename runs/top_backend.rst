@@ -369,6 +369,34 @@ The tile, at 66% utilization, routed clean. The top is at 69.5% with
 report at the end of the run, and lower density where they gather is the
 first thing to try if routing does not converge.
 
+4.10 Where the hold buffers go
+------------------------------
+
+The densest bins of ``5_1_groute`` (10 um squares, taps and fill
+included) lie at x = 80 to 100 um and y = 50 to 120 um, west of the first
+tile column, at 0.81 to 0.94 against a median of 0.30. Each holds 150 to
+290 hold buffers. Of the 2,641 hold buffers there, 2,525 end on the ``SI``
+pin of a ``u_readout`` flop. Over the whole top, 9,759 of the 11,959
+buffers named ``hold*`` end on an ``SI`` pin, so the scan hops, and not the
+functional paths, set both the hold repair's time and the crowding.
+
+``scripts/scan_hold_probe.tcl`` counts the ``SI`` pins by their hold slack
+at FF on the second run's ``4_1_tree`` (before any hold repair), then
+stitches the chains again by clock leaf net (``order_by_leaf`` in
+``flow/common/scan_stitch.tcl``) and counts again::
+
+   [INFO FLW-0070] as stitched: SI pins under 0/5/10/20/30 ps of hold slack: 949/1307/2063/5303/7064
+   [INFO FLW-0071] by clock leaf: SI pins under 0/5/10/20/30 ps of hold slack: 100/126/170/4422/6826
+
+Chains stitched by location cross leaves, and gated and free branches,
+at almost every hop, and 949 hops miss hold outright. Stitched by leaf,
+100 do. The 20 ps hold margin of the flow still asks for a buffer on 4,422
+hops, since a hop between two flops of one leaf has only 10 to 20 ps of
+slack at FF. The next run is to stitch again by leaf after the tree and to
+repair the scan hops, whose launch and capture share the leaf, with a
+margin of 10 ps, which would leave about 170 hops to pad instead of
+5,303. Neither change has been run through the flow yet.
+
 5. Not Done
 ===========
 

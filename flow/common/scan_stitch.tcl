@@ -67,6 +67,28 @@ proc order_by_name {flops} {
   return $ordered
 }
 
+# After the tree: flops grouped by their clock leaf net, so that a hop
+# between neighbours sees no skew. Leaves follow in serpentine order of
+# their first flop, and the flops of a leaf by location.
+proc order_by_leaf {flops band} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set heads {}
+  set members {}
+  dict for {leaf group} $groups {
+    set ordered [order_by_location $group $band]
+    lappend heads [lindex $ordered 0]
+    dict set members [[lindex $ordered 0] getName] $ordered
+  }
+  set result {}
+  foreach head [order_by_location $heads [expr {4 * $band}]] {
+    lappend result {*}[dict get $members [$head getName]]
+  }
+  return $result
+}
+
 # A synchronizer's first stage is followed by its own second stage, so that
 # it feeds nothing but that stage.
 proc keep_synchronizers_together {flops} {
@@ -107,10 +129,10 @@ proc scan_stitch {chains ordering {band 5.4}} {
       error "chain $chain ($source) has no flops"
     }
     set flops [dict get $members $chain]
-    if {$ordering eq "location"} {
-      set flops [order_by_location $flops $band]
-    } else {
-      set flops [order_by_name $flops]
+    switch $ordering {
+      location { set flops [order_by_location $flops $band] }
+      leaf     { set flops [order_by_leaf $flops $band] }
+      default  { set flops [order_by_name $flops] }
     }
     set flops [keep_synchronizers_together $flops]
 
