@@ -348,26 +348,41 @@ hold check in every mode, as the tile's own constraints require.
 4.9 Detailed routing
 --------------------
 
-Detailed routing of ``5_1_groute`` runs with ``-threads 10`` at about
-31 GB. Its violations by iteration are listed below.
+Detailed routing of ``5_1_groute`` ran with ``-threads 10`` at up to
+31.8 GB and ended clean after five iterations, in 2 h 32 min. Its
+violations by iteration are listed below.
 
 =========  ==========  ===========
 Iteration  Time        Violations
 =========  ==========  ===========
-0          44 min      30,066
-1          53 min      7,308
-2          about 30    about 5,700
+0          43.7 min    30,066
+1          53.2 min    7,308
+2          30.3 min    5,608
+3          17.2 min    368
+4          0.9 min     0
 =========  ==========  ===========
 
-After the first iteration, most violations are on M2 (2,535 end-of-line
+After the first iteration, most violations were on M2 (2,535 end-of-line
 keep-outs, 623 end-of-line and 368 shorts) and on M3 and M4::
 
    eolKeepOut           0   2535      0    367      0    746      0     33      0      3
 
-The tile, at 66% utilization, routed clean. The top is at 69.5% with
-8,696 hold buffers. Where the markers lie will be known from the router's
-report at the end of the run, and lower density where they gather is the
-first thing to try if routing does not converge.
+The log closes with::
+
+   [INFO FLW-0050] detailed route: 0 violations
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The finish stage places fill of both flavours (153,984 cells; the first
+attempt with LVT fill alone stopped on ``DPL-0050 No fillers found for
+SLVTN``), writes the DEF, the netlist without taps, fill and decap, and
+the extracted parasitics, and times the result with the flow's SDC::
+
+   final      slow  setup WNS   -30.6 ps  TNS     -785.8 ps  hold WNS    16.0 ps  TNS        0.0 ps
+   final      fast  setup WNS   215.9 ps  TNS        0.0 ps  hold WNS    -3.0 ps  TNS       -5.9 ps
+
+Setup came out 18 ps worse than at global route, not better. The run was
+not given a timing ECO, because its sign-off run had to start first.
 
 4.10 Where the hold buffers go
 ------------------------------
@@ -396,6 +411,33 @@ slack at FF. The next run is to stitch again by leaf after the tree and to
 repair the scan hops, whose launch and capture share the leaf, with a
 margin of 10 ps, which would leave about 170 hops to pad instead of
 5,303. Neither change has been run through the flow yet.
+
+4.11 Leaf stitching through the tree
+------------------------------------
+
+A third run from the same placement stitched the chains again by clock
+leaf after the tree and repaired hold in two passes, the functional
+endpoints with the 20 ps margin and the scan hops with 10 ps
+(``TOP_SCAN_BY_LEAF=1``). It was stopped after the tree stage, when the
+second run's route had finished and its sign-off run needed the machine.
+
+=====================================  ===============  ===============
+Tree stage                             Second run       Third run
+=====================================  ===============  ===============
+hold endpoints found                   6,728            1,420 and 171
+hold buffers inserted                  8,197            1,114 and 411
+SS setup, repaired                     +9.3 ps          +8.0 ps
+FF hold, repaired                      +9.2 ps          +3.8 ps
+design area                            72,270 um2       71,707 um2
+stage time                             3,390 s          1,140 s
+=====================================  ===============  ===============
+
+The chains stitched by leaf are longer, and their wires load the flops'
+outputs, so setup at SS with the port budgets read -150.4 ps against
+-77.4 ps before repair, and setup repair brought both to +10.0 ps. The FF
+hold figure of the third run is the scan hops' smaller margin. The
+flow keeps the second run's behaviour unless ``TOP_SCAN_BY_LEAF=1`` is
+set, so that ``make`` rebuilds the layout that was signed off.
 
 5. Not Done
 ===========

@@ -28,8 +28,10 @@ if {$spef eq ""} {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
 } else {
+  # The extraction has one model, and the finish writes it for the slow
+  # and the fast corner, so the typical corner reads the slow file
   foreach corner $corners {
-    read_spef -corner $corner [format $spef $corner]
+    read_spef -corner $corner [format $spef [expr {$corner eq "typical" ? "slow" : $corner}]]
   }
 }
 set ::clock_tree_built 1

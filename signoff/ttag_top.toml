@@ -77,6 +77,15 @@ stage  = "layout"
 reason = "the top's scan flops and its two chains are built by the placement flow, and the RTL ties their scan_out bits low"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["trig_out_data[0]", "trig_out_data[1]"]
+reason = "bits 1:0 of the trigger object are zero by the specification (Trigger object, section 7.2)"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 

@@ -36,7 +36,7 @@ $(eval $(call top_stage,2_2_power,power,$(TOP_DIR)/2_1_floorplan.odb flow/top/gr
 $(eval $(call top_stage,3_1_global,global_place,$(TOP_DIR)/2_2_power.odb flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(TOP_SDC)))
 $(eval $(call top_stage,3_2_repair,repair,$(TOP_DIR)/3_1_global.odb $(TOP_SDC)))
 $(eval $(call top_stage,3_3_placed,detail_place,$(TOP_DIR)/3_2_repair.odb $(TOP_SDC)))
-$(eval $(call top_stage,4_cts,cts,$(TOP_DIR)/3_3_placed.odb $(TOP_SDC)))
+$(eval $(call top_stage,4_cts,cts,$(TOP_DIR)/3_3_placed.odb $(TOP_SDC) flow/common/scan_stitch.tcl flow/top/centre_tiles.tcl flow/top/latency.tcl))
 $(eval $(call top_stage,5_1_groute,global_route,$(TOP_DIR)/4_cts.odb $(TOP_SDC)))
 $(eval $(call top_stage,5_2_route,detail_route,$(TOP_DIR)/5_1_groute.odb))
 $(eval $(call top_stage,6_final,finish,$(TOP_DIR)/5_2_route.odb $(TOP_SDC)))
@@ -71,6 +71,11 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/objects/klayout.lyt $(
 runs/ttag_top_clock_latency.txt: $(TOP_DIR)/6_final.odb scripts/tile_clock_latency.tcl
 	$(OPENROAD) -no_splash scripts/tile_clock_latency.tcl 2>&1 | tee $(TOP_DIR)/logs/6_clock_latency.log
 	cp $(TOP_DIR)/reports/6_tile_clock_latency.txt $@
+
+# Picture of the routed top, cell outlines only
+runs/ttag_top_route.png: $(TOP_DIR)/6_final.def flow/top/layout_image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/top/layout_image.py -rd def=$< \
+	  -rd lefs="$(abspath $(TOP_LEFS))" -rd png=$@ -rd width=1200 2>&1 | tee $(TOP_DIR)/logs/6_image.log
 
 # Hold buffers that the top put at each tile's pins
 runs/ttag_top_boundary_hold.txt: $(TOP_DIR)/6_final.odb scripts/boundary_hold.py
@@ -130,11 +135,12 @@ handoff: $(TOP_DIR)/6_final.gds $(TOP_VIEW_STAMPS) $(TILE_DIR)/6_final.gds $(TIL
 # Targets
 # ===========================================================================
 
-.PHONY: top-all top-backend top-gds top-latency top-signoff top-drop top-views
+.PHONY: top-all top-backend top-gds top-latency top-signoff top-drop top-views top-image
 top-backend: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 top-gds: $(TOP_DIR)/6_final.gds
 top-latency: runs/ttag_top_clock_latency.txt runs/ttag_top_boundary_hold.txt
 top-views: $(TOP_VIEW_STAMPS)
+top-image: runs/ttag_top_route.png
 
 # Synthesis first, then every stage in order
 top-all: synth-top top-backend top-latency

@@ -129,6 +129,17 @@ global_connect
 
 source flow/top/centre_tiles.tcl
 
+# ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+
+# Stitched by location, almost every hop crosses leaves, or gated and free
+# branches, and needs a hold buffer
+if {$scan_order_after_tree ne ""} {
+  source flow/common/scan_stitch.tcl
+  scan_stitch $scan_chains $scan_order_after_tree
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree $report
@@ -162,7 +173,7 @@ global_connect
 estimate_parasitics -placement
 report_corner_slack $report setup
 
-repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin -max_buffer_percent 30
+repair_hold -setup_margin $cts_setup_margin -max_buffer_percent 30
 global_connect
 
 detailed_placement

@@ -38,7 +38,7 @@ report_corner_slack $report global
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_hold -max_buffer_percent 10
 global_connect
 detailed_placement
 check_legal

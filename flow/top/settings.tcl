@@ -113,13 +113,43 @@ set max_wire_length   200
 set hold_margin       20
 set cts_setup_margin  10
 
+# Chains stitched again by clock leaf after the tree, and the scan hops'
+# own hold margin. Both are off in the signed-off flow, and
+# TOP_SCAN_BY_LEAF=1 turns them on for the next run.
+set scan_order_after_tree ""
+set scan_hold_margin      ""
+if {[info exists ::env(TOP_SCAN_BY_LEAF)] && $::env(TOP_SCAN_BY_LEAF)} {
+  set scan_order_after_tree leaf
+  set scan_hold_margin      10
+}
+
+# With a scan margin, hold is repaired in two passes. A scan hop stitched by
+# leaf launches and captures on one leaf, so the SI pins take the smaller
+# margin and are left out of the first pass.
+proc repair_hold {args} {
+  global hold_margin scan_hold_margin
+  if {$scan_hold_margin eq ""} {
+    repair_timing -hold -hold_margin $hold_margin {*}$args
+    return
+  }
+  set scan_pins [get_pins -hierarchical */SI]
+  set_false_path -hold -to $scan_pins
+  repair_timing -hold -hold_margin $hold_margin {*}$args
+  unset_path_exceptions -hold -to $scan_pins
+  repair_timing -hold -hold_margin $scan_hold_margin {*}$args
+}
+
 # ---------------------------------------------------------------------------
 # Finish
 # ---------------------------------------------------------------------------
 
-set fill_masters {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Each flavour needs its own fill, since a gap takes the implant of its
+# neighbours
+set fill_masters {}
+foreach flavour $flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$flavour
+  }
 }
 
 # ---------------------------------------------------------------------------
