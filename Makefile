@@ -194,5 +194,5 @@ signoff:
 	$(MAKE) top-all
 	$(MAKE) top-signoff
 	$(MAKE) checks check-scan-top flat-timing
-	$(MAKE) checks-bad check-scan-top-bad flat-timing-bad
+	$(MAKE) checks-bad check-scan-top-bad flat-timing-bad top-latency-bad
 	$(MAKE) handoff

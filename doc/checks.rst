@@ -38,6 +38,7 @@ Target                   Input                                 Script
 ``checks-bad``           the bad inputs of section 7           reset, tile scan and SLVT checks
 ``check-scan-top-bad``   the top's bad scan inputs             ``scripts/scan_shift.py``
 ``flat-timing-bad``      one tile without parasitics           ``scripts/flat_timing.tcl``
+``top-latency-bad``      a spread limit of 90 ps               ``scripts/tile_clock_latency.tcl``
 =======================  ====================================  ================================
 
 2. Four-State Reset Check
@@ -131,7 +132,10 @@ propagated latency from the ``clk`` port to the tile's pin plus the largest
 internal insertion of the tile's view, against the 590 ps cap. It also gives
 the spread over every register of the hierarchy: the top's registers by their
 own arrival, and the tiles' registers by the pin's arrival plus the view's
-shortest and longest insertion. The run fails when a tile is over the cap.
+shortest and longest insertion. The run fails when a tile is over the cap,
+or when the spread exceeds 100 ps at any corner. ``make top-latency-bad``
+sets the spread limit to 90 ps, under the routed top's 96.4 ps at SS, and
+must see the run fail.
 ``make top-latency`` runs it on the routed top with its extracted
 parasitics, and writes ``runs/ttag_top_clock_latency.txt``.
 

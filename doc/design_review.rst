@@ -154,8 +154,8 @@ hand estimates, and nothing was run for them.
 Each finding's run is listed below with its outcome on the current design.
 Bench runs are those of the sign-off command's ``bench`` check, which passed
 all ten runs (14 of 14 items) on the RTL of the freeze. Layout figures are
-from the top's second back-end run (see the run table), on placement
-parasitics unless a routed figure is named.
+from the top's second back-end run (see the run table), routed and
+extracted unless an estimate is named.
 
 .. list-table:: Results of the review runs
    :header-rows: 1
@@ -184,12 +184,132 @@ parasitics unless a routed figure is named.
      - After a ring reset in mid-load and a reload, the read-back through
        ``ring_out`` equals ``config.mem``.
    * - R5
-     - Clock report of the top after global route
-     - pass on estimates
+     - Clock report of the routed top and the sign-off ``clocks`` check
+     - miss by 0.07 ps
      - The tiles' registers are centred within 7 ps of the top registers'
-       median (527.9 ps at SS), and every register of the hierarchy lies
-       between 495.4 and 582.9 ps. The routed figure and the sign-off
-       ``clocks`` check are open.
+       median. The sign-off run finds 2 of 259 port registers outside the
+       port window at SS: ``u_trig_out/trig_out_data[9]`` at 417.6 ps
+       against a mean of 462.2 ps, 44.6 ps against 44.55 ps.
+   * - R6
+     - Placed timing of the merge, ``FIGURE latency_cycles``
+     - pass
+     - Setup +9.3 ps at SS after the tree, latency 62 in every crossing.
+   * - R7
+     - Global-route congestion of the top
+     - pass
+     - No overflow on M2 to M7, 17.84% of the resources used.
+   * - R8
+     - Per-tile clock latency report
+     - pass
+     - On the routed and extracted top, every tile's registers at most
+       526.2 ps and the top's at most 544.4 ps at SS against 590 ps, and
+       a spread of 96.4 ps over the hierarchy against 100 ps. The stock
+       tree stands in for the planned H-tree.
+   * - R9
+     - Bare register pairs at the tile boundary miss hold by about 80 ps at
+       FF.
+     - medium
+     - Boundary skew held to the 40 ps window of R5, leaving about 20 ps of
+       padding per bit.
+     - Flat timing through all eight tiles at FF, with the hold buffers per
+       tile reported.
+
+2. Second Review
+================
+
+A second reading of the plan and the requirements found three more cases.
+They are listed below with the same columns.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Records placed by a count of received crossings, with requests located
+       by ID age. After crossings 100, 101, 103 and 104 an L1A for 100 reads
+       crossing 99 and is flagged, and so is every crossing older than the
+       gap.
+     - high
+     - The position advances by the ID step modulo ``ORBIT``, and every
+       record carries its position as a tag, so a skipped position is never
+       returned as data.
+     - ``test=readout`` on the ``gaps`` case: L1A for 100 after 100, 101,
+       103, 104 returns 100's record.
+   * - S2
+     - A one-cycle ``rst_n`` pulse clears the tiles one edge after the top
+       logic leaves reset. A tile's stale list reaches the merge and a
+       discarded crossing gives a trigger object and a record.
+     - high
+     - The top holds its own logic in reset for four edges after every edge
+       that samples ``rst_n`` low, past the tiles' reset edge, and accepts no
+       port transfer until then.
+     - ``test=rst_core``: one-cycle ``rst_n`` pulse in mid-traffic, first
+       beat and L1A at R + 3 (ignored) and R + 4 (accepted).
+   * - S3
+     - Candidate lists cannot mark empty entries. With one candidate of
+       score -20 in a crossing, 31 empty entries holding old or zero scores
+       rank above it.
+     - medium
+     - Every entry carries a valid bit, cleared at the start of each crossing.
+       Empty entries rank below every candidate and are never selected.
+     - ``test=sparse``: only jets 0 to 2 present, one candidate of score -20;
+       crossings with no disjoint pair.
+
+3. Checked Without Fault
+========================
+
+The first review recomputed the crossbar width, the slot count, the record
+layout, the latency sum, the tile area and pin counts, the SRAM pin escape
+and read timing, and the IR split, and found them consistent. These were
+hand estimates, and nothing was run for them.
+
+4. Results
+==========
+
+Each finding's run is listed below with its outcome on the current design.
+Bench runs are those of the sign-off command's ``bench`` check, which passed
+all ten runs (14 of 14 items) on the RTL of the freeze. Layout figures are
+from the top's second back-end run (see the run table), routed and
+extracted unless an estimate is named.
+
+.. list-table:: Results of the review runs
+   :header-rows: 1
+   :widths: 6 30 14 50
+
+   * - No.
+     - Run
+     - Outcome
+     - Figure
+   * - R1
+     - ``test=orbit``
+     - pass
+     - Ages 500 to 511 across the wrap of the crossing ID, returned unflagged.
+   * - R2
+     - ``test=collide``
+     - pass
+     - The three cases return the records that the scoreboard expects.
+   * - R3
+     - ``test=rst_core``, gate-level runs
+     - pass (RTL)
+     - Unwritten addresses flagged with no read. The gate-level runs of the
+       top wait for its sign-off run.
+   * - R4
+     - ``test=rst_ring``
+     - pass
+     - After a ring reset in mid-load and a reload, the read-back through
+       ``ring_out`` equals ``config.mem``.
+   * - R5
+     - Clock report of the routed top and the sign-off ``clocks`` check
+     - miss by 0.07 ps
+     - The tiles' registers are centred within 7 ps of the top registers'
+       median. The sign-off run finds 2 of 259 port registers outside the
+       port window at SS: ``u_trig_out/trig_out_data[9]`` at 417.6 ps
+       against a mean of 462.2 ps, 44.6 ps against 44.55 ps.
    * - R6
      - Placed timing of the merge, ``FIGURE latency_cycles``
      - pass

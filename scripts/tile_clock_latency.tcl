@@ -17,6 +17,8 @@ if {[info exists ::env(LATENCY_SPEF)]} { set spef $::env(LATENCY_SPEF) }
 set corners  {slow typical fast}
 set limit    590.0
 if {[info exists ::env(LATENCY_LIMIT)]} { set limit $::env(LATENCY_LIMIT) }
+set spread_limit 100.0
+if {[info exists ::env(SPREAD_LIMIT)]} { set spread_limit $::env(SPREAD_LIMIT) }
 set output   $build_dir/reports/6_tile_clock_latency.txt
 
 read_top_corners $corners
@@ -76,6 +78,7 @@ foreach corner $corners {
 puts $stream ""
 puts $stream [format "%-8s %12s %12s %12s %12s %12s" \
   Corner "Top min" "Top max" "Tile min" "Tile max" "Spread (ps)"]
+set spread_failed 0
 foreach corner $corners {
   set top [top_register_latencies $corner]
   set shortest [internal_insertion $tile_views/ttag_tile_$corner.lib min]
@@ -85,12 +88,17 @@ foreach corner $corners {
   set tile_max [expr {[tcl::mathfunc::max {*}$pins] + $longest}]
   set low  [tcl::mathfunc::min {*}$top $tile_min]
   set high [tcl::mathfunc::max {*}$top $tile_max]
+  set spread [expr {$high - $low}]
+  if {$spread > $spread_limit} { incr spread_failed }
   puts $stream [format "%-8s %12.1f %12.1f %12.1f %12.1f %12.1f" $corner \
-    [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] $tile_min $tile_max [expr {$high - $low}]]
+    [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] $tile_min $tile_max $spread]
 }
 close $stream
 puts [exec cat $output]
 if {$failed} {
   utl::error FLW 61 "$failed tile latencies over $limit ps, listed in $output"
 }
-utl::info FLW 60 "every tile latency within $limit ps"
+if {$spread_failed} {
+  utl::error FLW 62 "the spread over the hierarchy exceeds $spread_limit ps at $spread_failed corners, listed in $output"
+}
+utl::info FLW 60 "every tile latency within $limit ps, and the spread within $spread_limit ps"

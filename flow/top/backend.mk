@@ -72,6 +72,14 @@ runs/ttag_top_clock_latency.txt: $(TOP_DIR)/6_final.odb scripts/tile_clock_laten
 	$(OPENROAD) -no_splash scripts/tile_clock_latency.tcl 2>&1 | tee $(TOP_DIR)/logs/6_clock_latency.log
 	cp $(TOP_DIR)/reports/6_tile_clock_latency.txt $@
 
+# The latency report must fail when the spread is over its limit. At 90 ps
+# the routed top's 96.4 ps at SS is over it.
+.PHONY: top-latency-bad
+top-latency-bad:
+	if SPREAD_LIMIT=90 $(OPENROAD) -no_splash scripts/tile_clock_latency.tcl > $(TOP_DIR)/logs/6_latency_bad.log 2>&1; then \
+	  echo "tile_clock_latency passed a spread over its limit"; exit 1; fi
+	grep "FLW-0062" $(TOP_DIR)/logs/6_latency_bad.log
+
 # Picture of the routed top, cell outlines only
 runs/ttag_top_route.png: $(TOP_DIR)/6_final.def flow/top/layout_image.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/top/layout_image.py -rd def=$< \

@@ -18,41 +18,49 @@ ring.
 The design is **not signed off**. The tile (`ttag_tile`) is signed off:
 its whole sign-off run ends with SIGNOFF PASS (26 checks passed, 8 not
 applicable), last run with `signoff` 1.6d at `b1e52ac`. The top
-(`ttag_top`) has its clock tree and a global route with no overflow on the
-routed tile's views, but no detailed route, GDS or sign-off run yet: its
-detailed routing was running when this README was written. Every open
-item of the top stands in `signoff/pending` with its figure. The table
-below gives the targets of the specification against the measured
-figures, with the run and commit behind each. Slack is at SS (0.63 V,
-100 C) with 5% derates and 27 ps of setup uncertainty, hold at FF.
+(`ttag_top`) is routed with no violations, filled, extracted and streamed
+to GDS, and its first whole sign-off run (`build/so_top`, at `c51b30d`)
+ends in __VERDICT__. Its real misses are setup at SS (-30.6 ps on 103
+endpoints), hold at FF (-3.0 ps on two scan hops), 111 pins over the slew
+limit at SS, and a tile abstract that differs from the one the top was
+built with; each stands in `signoff/pending` with its figure, and a timing
+ECO on the routed database is the next step. The table below gives the
+targets of the specification against the measured figures, with the run
+and commit behind each. Slack is at SS (0.63 V, 100 C) with 5% derates and
+27 ps of setup uncertainty, hold at FF.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 891 ps | tile routed: setup +93.3 ps (SS), hold +16.9 ps (FF), extracted | tile sign-off run, `b1e52ac` |
-| | | top after the tree: setup +9.3 ps, hold +9.2 ps; at global route -12.5 ps setup (TNS -346.9 ps), +9.0 ps hold, open | top back-end record, second run, `b1e52ac` |
-| | | flat through the eight tiles at global route, top wires estimated: -24.2 ps setup (SS), -3.7 ps hold (FF) on one ring path into `u_tile0`, open | `scripts/flat_timing.tcl`, top back-end record, section 4.8 |
+| | | top routed: setup -30.6 ps (SS, 103 endpoints, TNS -763 ps), hold -3.0 ps (FF, 2 endpoints), open | top sign-off run, `c51b30d` |
+| | | flat through the eight tiles on the routed top: __FLAT__ | `make flat-timing`, `c51b30d` |
 | Throughput | 28 cycles per crossing | 28 | bench `test=workload`, `b1e52ac` |
 | Triplets scored | 220 per crossing | 220 | bench `test=workload`, `b1e52ac` |
 | Latency | at most 64 cycles, constant | 62 in every crossing | bench `test=workload`, `b1e52ac` |
 | Size | about 210,000 cells as placed | 8 x 28,087 (placed tile) + 51,723 (placed top) = 276,419 (open) | synthesis and placement records, `6d608ee` |
 | Die | outline of the placed top | 552.2 x 192.46 um = 106,276 um2 | top floorplan, `6d608ee` |
 | Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | tile placement, `c1fa27a` |
-| SLVT share | at most 35% per partition | tile 14.9% (routed); top 19.4% of 68,245 cells, utilization 69.5% (globally routed, second run) | `scripts/vt_share.py`, `c4f70a0` |
-| Clock insertion | at most 590 ps | tile 128.5 to 170.0 ps (SS); every tile register at most 553.9 ps at SS on the globally routed top, placement parasitics | `scripts/tile_clock_latency.tcl` on `5_1_groute`, `c4f70a0` |
-| Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 87.5 ps over the hierarchy at SS, 79.6 ps at FF, on the same estimates; routed figure open | same |
-| Power | (no limit) | tile 15.34 mW over the workload's crossings | tile sign-off run, `b1e52ac` |
-| Static IR drop | tile 1%, top 2% | tile 0.22%; top estimate 1.04% VDD, 1.41% VSS on the first run's placement | tile sign-off; top drop estimate |
-| Routing | no overflow, no DRC | tile DRC and LVS clean; top global route 0 overflow (17.84%), detailed route open | tile sign-off; top back-end record |
+| SLVT share | at most 35% per partition | tile 14.9% (routed); top 19.4% of 68,245 cells, utilization 69.5% (globally routed) | `scripts/vt_share.py`, `c4f70a0` |
+| Clock insertion | at most 590 ps | every tile's registers at most 526.2 ps and the top's at most 544.4 ps at SS, routed and extracted | `make top-latency`, `runs/ttag_top_clock_latency.txt`, `c51b30d` |
+| Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 96.4 ps over every register of the hierarchy at SS, 83.5 ps at TT, 81.4 ps at FF | same |
+| Power | (no limit) | tile 15.34 mW over the workload's crossings; top __POWER__ | sign-off runs |
+| Static IR drop | tile 1%, top 2% | tile 0.22%; top __IR__ | sign-off runs |
+| Routing | no overflow, no DRC | tile DRC and LVS clean; top detailed route 0 violations, __DRC__ | top back-end record; top sign-off run |
 | Coverage | 90% lines and branches | 100% and 100% | tile sign-off run, `b1e52ac` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/ttag_tile.toml --record`, `b1e52ac` |
-| Scan shift | every chain | tile: 2,412 and 1,513 flops, 0 mismatches on the final netlist; top: 18 chains (7,740, 28, then 2,412 and 1,513 per tile), 0 mismatches on the globally routed netlist | `check-scan-tile`, `check-scan-top`, `c4f70a0` |
+| Scan shift | every chain | tile: 2,412 and 1,513 flops; top: 18 chains (7,740, 28, then 2,412 and 1,513 per tile), 0 mismatches on the final netlists | `check-scan-tile`, `check-scan-top`, `c51b30d` |
 | Four-state reset | no unknown control output | RTL and placed tile: none unknown | `scripts/reset_xcheck.py`, `02a043e` |
-| Mutants | 85% of 30, 14 of 20 in control | 26 of 30, 18 of 20 (top draw) | CI function run, `0f07cb0` |
+| Mutants | 85% of 30, 14 of 20 in control | 26 of 30, 18 of 20 (top draw) | top sign-off run, `c51b30d` |
 
 The tile's power is taken over the workload run's crossings and readout
 (`FIGURE traffic_start_ns` to `traffic_end_ns`), since the whole run is
 mostly the ring load with the core clock stopped. Over the whole run the
 tile read 0.58 mW.
+
+The hand-off views of both levels (`make handoff`) are listed with their
+sizes and SHA-256 sums in `runs/ttag_handoff_manifest.txt`. The top's
+netlist leaves out taps, fill and decap. The tile's netlist still holds
+them, because the tile was finished before that change.
 
 ## RTL Freeze
 
