@@ -34,11 +34,14 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 11     top, readout re-pipelined         clock tree       +10.3      0            -88.2      -         -      72,301       -
 12     top, final tile views, centred    clock tree       +9.3       0            +9.2       -         -      72,270       -
 13     top, final tile views, centred    global route     -12.5      -346.9       +9.0       0         -      72,401       68,245
+14     top, final tile views, centred    GDS              -30.6      -763         -3.0       0         0 (1)  72,401       68,245
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7 are the tile's and 8 to 13 the top's. Runs 12 and 13 are the
+Runs 1 to 7 are the tile's and 8 to 14 the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
-routed tile's views. Run 7's figures are the
+routed tile's views. Run 14's slack figures are the sign-off command's
+(``slack`` check), and its DRC figure (1) is the detailed router's count
+of violations. Run 7's figures are the
 sign-off command's (``setup_slack_ns``, ``hold_slack_ns``,
 ``drc_violations``, ``cell_area_um2``, ``placed_cells``); the others are
 the flow's own reports. Runs 8 to 13 time the tiles by their Liberty views.
@@ -49,16 +52,21 @@ the flow's own reports. Runs 8 to 13 time the tiles by their Liberty views.
 The records below hold the tool lines, the diagnosis and the fix of each run
 that decided something.
 
-=============================  ===============================================
-Record                         Contents
-=============================  ===============================================
-``synth_cells.rst``            cell counts of both levels and the tree count
-``tile_flow_notes.rst``        tile front end: flop swap, supplies of repair
-                               buffers, scan enable, utilization, constants,
-                               abstract
-``tile_backend.rst``           tile clock tree, routing, finish and sign-off
-``top_flow_notes.rst``         top floorplan, grid, regions, placement,
-                               global route, drop estimate
-``top_backend.rst``            top clock tree, routing and finish
-``function_checks.rst``        testbench, coverage and mutant runs
-=============================  ===============================================
+================================  ===============================================
+Record                            Contents
+================================  ===============================================
+``synth_cells.rst``               cell counts of both levels and the tree count
+``tile_flow_notes.rst``           tile front end: flop swap, supplies of repair
+                                  buffers, scan enable, utilization, constants,
+                                  abstract
+``tile_backend.rst``              tile clock tree, routing, finish and sign-off
+``top_flow_notes.rst``            top floorplan, grid, regions, placement,
+                                  global route, drop estimate
+``top_backend.rst``               top clock tree, routing and finish
+``function_checks.rst``           testbench, coverage and mutant runs
+``ttag_top_clock_latency.txt``    per-tile clock latency and hierarchy spread
+                                  of the routed top
+``ttag_top_boundary_hold.txt``    hold buffers at each tile's pins
+``ttag_handoff_manifest.txt``     hand-off files with sizes and SHA-256 sums
+``signoff.csv``                   the tile's recorded sign-off figures
+================================  ===============================================

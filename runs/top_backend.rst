@@ -439,18 +439,45 @@ hold figure of the third run is the scan hops' smaller margin. The
 flow keeps the second run's behaviour unless ``TOP_SCAN_BY_LEAF=1`` is
 set, so that ``make`` rebuilds the layout that was signed off.
 
+4.12 Flat timing of the routed top
+----------------------------------
+
+``make flat-timing`` on the final netlists, the top's extracted parasitics
+and the tile's in all eight copies (``build/flat_timing``, 33 minutes a
+corner at 4.4 GB) reads as below. The top's own sign-off timing of the same
+layout, with the tiles' views, is given for comparison.
+
+================  ===========  ===========  ===========  ===========  ==============  ==============
+Corner, mode      Setup WNS    Setup TNS    Hold WNS     Hold TNS     Across, setup   Across, hold
+================  ===========  ===========  ===========  ===========  ==============  ==============
+SS, func          -31.8 ps     -919.0 ps    +10.6 ps     0            +146.8 ps       +17.0 ps
+SS, shift         +225.6 ps    0            +33.7 ps     0            +1,185.4 ps     +66.7 ps
+FF, func          +217.4 ps    0            -3.0 ps      -11.4 ps     +321.5 ps       -1.4 ps
+FF, shift         +531.3 ps    0            +2.8 ps      0            +1,425.9 ps     +2.8 ps
+sign-off, views   -30.6 ps     -763 ps      -3.0 ps      -5.9 ps      -               -
+================  ===========  ===========  ===========  ===========  ==============  ==============
+
+::
+
+   FAIL flat_timing slow: negative slack in func setup -31.8 ps, ring setup -31.8 ps
+   FAIL flat_timing fast: negative slack in func hold -3.0 ps, ring hold -3.0 ps
+
+Flat timing finds 115 setup misses against 103 with the views, and nine
+hold misses at FF against two. The worst hold across a tile's pin is a
+candidate output into the merge's input list, which the views met::
+
+   func   hold       -1.4 ps  u_tile2/u_best4/cand_data[50]$_DFF_P_/QN -> u_cand_merge/g_column[2].u_column/input_list[50]$_DFF_P_/D
+
+The ring path that missed by 3.7 ps at global route now meets hold. The
+timing ECO is to take its hold targets from flat timing, or to add a few
+picoseconds of margin on the paths from the tiles' outputs.
+
 5. Not Done
 ===========
 
 The following were not built or not checked, and each stands in the
 pending list with its reason.
 
-- Detailed routing of the second run was still running when this record
-  was written, and fill, extraction, the final netlist, SPEF, GDS and the
-  views of the routed top wait for it. ``make top-backend`` continues from
-  ``5_1_groute.odb``.
-- The per-tile latency and the boundary hold report on the routed top
-  (``make top-latency``), flat timing on its extracted parasitics, and the
-  picture of the routed top.
-- A sign-off run of the top.
+- A timing ECO on the routed database for the setup, hold, slew and port
+  skew misses of section 4.12 and the sign-off run.
 - The double-width rule and the H-tree of the plan.
