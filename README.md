@@ -18,22 +18,40 @@ ring.
 The design is **not signed off**. The tile (`ttag_tile`) is signed off:
 its whole sign-off run ends with SIGNOFF PASS (26 checks passed, 8 not
 applicable), last run with `signoff` 1.6d at `b1e52ac`. The top
-(`ttag_top`) is routed with no violations, filled, extracted and streamed
-to GDS, and its first whole sign-off run (`build/so_top`, at `c51b30d`)
-ends in __VERDICT__. Its real misses are setup at SS (-30.6 ps on 103
-endpoints), hold at FF (-3.0 ps on two scan hops), 111 pins over the slew
-limit at SS, and a tile abstract that differs from the one the top was
-built with; each stands in `signoff/pending` with its figure, and a timing
-ECO on the routed database is the next step. The table below gives the
-targets of the specification against the measured figures, with the run
-and commit behind each. Slack is at SS (0.63 V, 100 C) with 5% derates and
-27 ps of setup uncertainty, hold at FF.
+(`ttag_top`) is routed with no router violations, filled, extracted and
+streamed to GDS, and has had its first sign-off run (`build/so_top`,
+layout of `468daa1`). That run was ended by the kernel's out-of-memory
+killer after 26 of its 34 checks, while flat timing ran beside it, and the
+other eight were started again with `--only` (`build/so_top_rest`).
+
+Of the 26 checks, 9 passed, 2 were not applicable, 5 were open and 10
+failed only because their pending rows still described the unrouted top.
+Each of the ten reported `nothing fails under the pending row` with every
+other item passed, and those rows are removed. One open check,
+`structure`, found bits 1:0 of the trigger object constant, which the
+specification holds at zero, and they are now listed under `[[allow]]`.
+The real misses are
+setup at SS (-30.6 ps on 103 endpoints), hold at FF (-3.0 ps on two scan
+hops), 111 pins over the slew limit at SS, a port skew 0.07 ps over its
+window on two trigger-output registers, and a tile abstract that differs
+from the one the top was built with. Each stands in `signoff/pending`
+with its figure, and a timing ECO on the routed database is the next
+step. Of the eight checks run again, `lvs` found 7 shorts in the GDS,
+among them VDD to VSS, on nets beside the tiles' pins, and `drc`,
+`routing`, `ir` and `levels` had not finished when this commit was made
+(the drop on VDD had read 0.89%). Those stand in `signoff/pending` as not
+judged. A rebuild from a clean checkout (`make signoff`) places the top
+with the final tile views from the start, which this layout was not.
+
+The table below gives the targets of the specification against the
+measured figures, with the run and commit behind each. Slack is at SS
+(0.63 V, 100 C) with 5% derates and 27 ps of setup uncertainty, hold at FF.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 891 ps | tile routed: setup +93.3 ps (SS), hold +16.9 ps (FF), extracted | tile sign-off run, `b1e52ac` |
 | | | top routed: setup -30.6 ps (SS, 103 endpoints, TNS -763 ps), hold -3.0 ps (FF, 2 endpoints), open | top sign-off run, `c51b30d` |
-| | | flat through the eight tiles on the routed top: __FLAT__ | `make flat-timing`, `c51b30d` |
+| | | flat through the eight tiles on the routed top: -31.8 ps setup (SS, 115 endpoints), -3.0 ps hold (FF, 9 endpoints), open | `make flat-timing`, `79e5bd1` |
 | Throughput | 28 cycles per crossing | 28 | bench `test=workload`, `b1e52ac` |
 | Triplets scored | 220 per crossing | 220 | bench `test=workload`, `b1e52ac` |
 | Latency | at most 64 cycles, constant | 62 in every crossing | bench `test=workload`, `b1e52ac` |
@@ -43,9 +61,9 @@ and commit behind each. Slack is at SS (0.63 V, 100 C) with 5% derates and
 | SLVT share | at most 35% per partition | tile 14.9% (routed); top 19.4% of 68,245 cells, utilization 69.5% (globally routed) | `scripts/vt_share.py`, `c4f70a0` |
 | Clock insertion | at most 590 ps | every tile's registers at most 526.2 ps and the top's at most 544.4 ps at SS, routed and extracted | `make top-latency`, `runs/ttag_top_clock_latency.txt`, `c51b30d` |
 | Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 96.4 ps over every register of the hierarchy at SS, 83.5 ps at TT, 81.4 ps at FF | same |
-| Power | (no limit) | tile 15.34 mW over the workload's crossings; top __POWER__ | sign-off runs |
-| Static IR drop | tile 1%, top 2% | tile 0.22%; top __IR__ | sign-off runs |
-| Routing | no overflow, no DRC | tile DRC and LVS clean; top detailed route 0 violations, __DRC__ | top back-end record; top sign-off run |
+| Power | (no limit) | tile 15.34 mW over the workload's crossings; the top's figure was not printed (its run was ended before the summary) | sign-off runs |
+| Static IR drop | tile 1%, top 2% | tile 0.22%; top VDD 0.89% with the bumps as sources, VSS not finished | sign-off runs, `build/so_top_rest` |
+| Routing | no overflow, no DRC | tile DRC and LVS clean; top detailed route 0 router violations, LVS 7 shorts, DRC and the routing check not finished | top back-end record; top sign-off runs |
 | Coverage | 90% lines and branches | 100% and 100% | tile sign-off run, `b1e52ac` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/ttag_tile.toml --record`, `b1e52ac` |
 | Scan shift | every chain | tile: 2,412 and 1,513 flops; top: 18 chains (7,740, 28, then 2,412 and 1,513 per tile), 0 mismatches on the final netlists | `check-scan-tile`, `check-scan-top`, `c51b30d` |
