@@ -472,6 +472,44 @@ The ring path that missed by 3.7 ps at global route now meets hold. The
 timing ECO is to take its hold targets from flat timing, or to add a few
 picoseconds of margin on the paths from the tiles' outputs.
 
+4.13 Sign-off run
+-----------------
+
+``signoff run signoff/ttag_top.toml -j 12 --out build/so_top`` on the
+routed top was ended by the kernel's out-of-memory killer after 26 of its
+34 checks, when the command held 25 GB while flat timing ran beside it::
+
+   Out of memory: Killed process 7947 (python3) total-vm:29886336kB, anon-rss:25331376kB
+
+Ten checks failed only on pending rows that still described the unrouted
+top, with every other item passed (antenna, placement, crossings, equiv,
+grid, gatesim, parasitics, corners, power, rtl), for example::
+
+   FAIL  gatesim      20 of 21 items passed, 774 s
+           fail pending/*: nothing fails under the pending row ttag_top:gatesim: remove the row
+
+The real misses were::
+
+   fail setup/func/SS: -0.030573 ns (at least 0), u_cand_merge/u_centre/list[77]$_DFF_P_/QN to u_pair_select/stage1_score[22]$_DFF_P_/D; 103 of 17061 endpoints miss, by 0.7633 ns in all
+   fail hold/func/FF: -0.002989 ns (at least 0), g_column[0].u_jet_xbar/trip_jet0[8]$_DFF_P_/QN to u_jet_buffer/g_beat[1].section[70]$_DFF_P_/SI; 2 of 17060 endpoints miss, by 0.005939 ns in all
+   fail slew/func/SS: 111 pins over; worst g_column[2].u_jet_xbar/_1340_/A2 0.3427 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.044622 ns (at most 0.04455), u_trig_out/trig_out_data[9]$_DFF_P_/CLK at 0.4176, mean 0.4622; 2 of 259 port registers over
+   fail lef/ttag_tile: 4 differences from the LEF that the layout was made with: the obstructions on M2, the obstructions on M3, the obstructions on M4, the obstructions on M5
+   fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": trig_out_data[0], trig_out_data[1]
+
+The last is the specification's zero field of the trigger object, now
+listed under ``[[allow]]``. The eight remaining checks were run again with
+``--only`` into ``build/so_top_rest``. There ``lvs`` found 7 shorts::
+
+   fail shorts: 7 shorts: g_column[2].column_first[1] to g_column[2].column_index[11] to g_column[2].column_index[13] to g_column[2].column_index[14], VDD to VSS to active_east[171] to active_east[254], g_column[0].column_jet2[5] to load_jets[149], ...
+
+The shorted nets are tile inputs and top nets beside the tiles, and the
+top was routed with the tile's post-tree abstract, whose M2 to M5
+obstructions differ from the final one, so that abstract is the first
+suspect. The shorts have not been traced in the GDS yet. ``drc`` (224
+windows, about two a minute), ``routing``, ``ir`` (VDD 0.89%, VSS not
+reached) and ``levels`` had not finished when the records were written.
+
 5. Not Done
 ===========
 
@@ -479,5 +517,8 @@ The following were not built or not checked, and each stands in the
 pending list with its reason.
 
 - A timing ECO on the routed database for the setup, hold, slew and port
-  skew misses of section 4.12 and the sign-off run.
+  skew misses of sections 4.12 and 4.13.
+- A top rebuilt from its floorplan with the tile's final abstract, for the
+  macro check and the shorts of section 4.13.
+- The top's DRC, routing, drop and levels checks, which had not finished.
 - The double-width rule and the H-tree of the plan.
