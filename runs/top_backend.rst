@@ -507,8 +507,7 @@ The shorted nets are tile inputs and top nets beside the tiles, and the
 top was routed with the tile's post-tree abstract, whose M2 to M5
 obstructions differ from the final one, so that abstract is the first
 suspect. The shorts have not been traced in the GDS yet. ``drc`` (224
-windows, about two a minute), ``routing``, ``ir`` (VDD 0.89%, VSS not
-reached) and ``levels`` had not finished when the records were written.
+windows, about two a minute), ``routing``, ``ir`` (its analysis logs read 0.89% on VDD and 1.38% on VSS) and ``levels`` had not finished when the records were written.
 
 5. Not Done
 ===========

@@ -39,7 +39,7 @@ with its figure, and a timing ECO on the routed database is the next
 step. Of the eight checks run again, `lvs` found 7 shorts in the GDS,
 among them VDD to VSS, on nets beside the tiles' pins, and `drc`,
 `routing`, `ir` and `levels` had not finished when this commit was made
-(the drop on VDD had read 0.89%). Those stand in `signoff/pending` as not
+(the drop analysis logs read 0.89% on VDD and 1.38% on VSS). Those stand in `signoff/pending` as not
 judged. A rebuild from a clean checkout (`make signoff`) places the top
 with the final tile views from the start, which this layout was not.
 
@@ -62,7 +62,7 @@ measured figures, with the run and commit behind each. Slack is at SS
 | Clock insertion | at most 590 ps | every tile's registers at most 526.2 ps and the top's at most 544.4 ps at SS, routed and extracted | `make top-latency`, `runs/ttag_top_clock_latency.txt`, `c51b30d` |
 | Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 96.4 ps over every register of the hierarchy at SS, 83.5 ps at TT, 81.4 ps at FF | same |
 | Power | (no limit) | tile 15.34 mW over the workload's crossings; the top's figure was not printed (its run was ended before the summary) | sign-off runs |
-| Static IR drop | tile 1%, top 2% | tile 0.22%; top VDD 0.89% with the bumps as sources, VSS not finished | sign-off runs, `build/so_top_rest` |
+| Static IR drop | tile 1%, top 2% | tile 0.22%; top 0.89% VDD and 1.38% VSS with the bumps as sources, from the analysis logs before the check's verdict | sign-off runs, `build/so_top_rest` |
 | Routing | no overflow, no DRC | tile DRC and LVS clean; top detailed route 0 router violations, LVS 7 shorts, DRC and the routing check not finished | top back-end record; top sign-off runs |
 | Coverage | 90% lines and branches | 100% and 100% | tile sign-off run, `b1e52ac` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/ttag_tile.toml --record`, `b1e52ac` |
