@@ -84,5 +84,15 @@ if {$corner eq "slow"} {
   foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
-  write_abstract_lef -bloat_factor 0 $views/$design.lef
+  # write_abstract_lef makes the wire pieces that continue each pin inward
+  # obstructions too, which the top's router then reads as another net's
+  # metal beside every pin: abstract_pins.py joins them to their pins
+  set raw $views/${design}_obstructions.lef
+  write_abstract_lef -bloat_factor 0 $raw
+  set microns {}
+  foreach coordinate [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+    lappend microns [expr {double($coordinate) / $dbu}]
+  }
+  puts [exec python3 scripts/abstract_pins.py $raw $views/$design.lef --core {*}$microns]
+  file delete $raw
 }

@@ -54,11 +54,13 @@ proc eco_step {} {
 if {[eco_step] eq "apply"} {
   read_db $eco_input
 
-  # The grid stage lays the grid before the taps cut the rows at the
-  # macros, so its rails, their via stacks and the M5 straps run on over
-  # the SRAMs and the tiles. The grid is laid again here over the cut rows.
-  # Every shape of the new grid lies inside a shape of the old one on the
-  # same net and layer, so the routed wires keep their clearances.
+  # The grid is laid again over the cut rows. The grid stage now cuts the
+  # rows before it lays the grid, which makes this a repeat of the same
+  # shapes; on a database whose grid was laid on whole rows (before that
+  # change), the rails, their via stacks and the M5 straps ran on over the
+  # SRAMs and the tiles, and this removes them. Every shape of the new grid
+  # lies inside a shape of the old one on the same net and layer, so the
+  # routed wires keep their clearances.
   set block [ord::get_db_block]
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {

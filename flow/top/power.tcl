@@ -16,11 +16,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The rows are still whole here, since the taps cut them at the macros only
-# in the next stage, so the rails and their via stacks run on over the
-# SRAMs and the tiles. The ECO stage lays the grid again over the cut rows
-# (flow/top/eco.tcl). Cutting the rows here is the cleaner fix, and is left
-# to the next run because it changes the layout that was routed.
+# The rows are cut at the macros before the grid is laid, as tapcell cuts
+# them in the next stage (same halo and end cap, so that its own cut then
+# finds nothing left to do). On whole rows the rails, their via stacks and
+# the M5 straps ran on over the SRAMs and the tiles.
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 source flow/top/grid.tcl
 pdngen
 

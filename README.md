@@ -137,7 +137,8 @@ built-in `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.
 ## Build and test
 
 The test command is `bash .ci/run`. It checks the generated files against
-their generators, runs the reference model's tests, runs
+their generators, runs the reference model's tests and those of the
+block abstract's pin post-processing (`scripts/abstract_pins.py`), runs
 `signoff run --only lock,design,bench,coverage,mutants` on the top and
 `--only lock,design,bench` on the tile, takes the tile through global
 placement, runs `signoff run --early` on both levels and the floorplan
