@@ -719,18 +719,56 @@ shorts, which only a layout routed with the final abstract removes. The first GD
 run up to date, since the DEF's rule has no recipe; the GDS rule now
 depends on the database itself.
 
+4.18 The pins' wire pieces in the tile abstract
+-----------------------------------------------
+
+The markers of section 4.16 were reproduced on a cut of the third run's
+global-routed database (``scripts/pin_access_probe.tcl``): every cell
+outside a window from 205 to 324 um in x and 108 to 131 um in y removed,
+with ``u_tile1`` and its south (spine) edge kept, then written as DEF and
+routed again with ``global_route`` and ``detailed_route`` at four
+threads. After the first
+iteration the router counted 928 violations, 276 of them M5 end-of-line
+keep-outs, about one for each of the 190 M5 pins on that edge.
+
+In the final abstract each M5 pin spans 0 to 0.48 um from the edge, and
+the tile's own wire goes on as a piece from 0.464 um to 0.515 um or
+further (the M5 landing of the V4 via down to the tile's M4 wire).
+``write_abstract_lef`` writes that piece as an obstruction, so the router
+treats it as a blockage of its own beside the pin, and the keep-out of
+any top wire that ends on the pin reaches it. The router's check skips a
+shape only when it belongs to the same pin polygon as the wire end, which
+an obstruction never does.
+
+``scripts/abstract_pins.py`` now runs after ``write_abstract_lef`` in the
+slow corner's view session. It moves every obstruction rectangle that
+touches a signal pin's rectangle on the same layer, or touches one moved
+before it, into that pin's port, and keeps inside the core obstruction
+what lies inside the core. Touching shapes on one layer are one net in a
+block that passed LVS, and the script stops if a rectangle would join two
+pins. On the tile's final database it joined 192 rectangles to 192 pins
+(190 on M5, 2 on M4 for ``ring_in`` and ``ring_out``); the Liberty views
+came out byte for byte as before. The same cut routed with this abstract
+counted 0 M5 keep-outs after the first iteration. Its other 622
+violations (652 with the old abstract), on M2 to M4 and four M5
+rechecks, come with both abstracts and were not traced; the cut's nets
+end at the window's edge, which the whole layout's nets do not::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   eolKeepOut           0    213      0      4      0     29      0    276    old abstract
+   eolKeepOut           0    201      0      4      0     26      0      0    pins joined
+
+The same change puts ``cut_rows`` ahead of ``pdngen`` in the grid stage
+(section 4.15), so that the fourth run's grid has no shapes over the
+macros from the start. The fourth run starts from the floorplan with both
+changes, at ``THREADS=12`` (``make top-backend THREADS=12``).
+
 5. Not Done
 ===========
 
 The following were not built or not checked, and each stands in the
 pending list with its reason where the sign-off command judges it.
 
-- A detailed route of the third run (section 4.16): it needs a tile
-  abstract that keeps the pins' own M5 wires out of the obstructions, or
-  an M5 keep-out along the tile's edges between the pins and a new tile
-  route.
-- Cuts of the rows before ``pdngen`` in the grid stage itself; the ECO
-  stage lays the grid again instead (section 4.15).
 - Timing fixes that need new cells: the 4 setup endpoints behind the gated
   merge branch, the 2 scan-hop hold misses, the one slew pin and the port
   skew leaf (section 4.17).
