@@ -39,6 +39,8 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 16     top, third run, leaf scan         global route     -12.3      -180.1       -4.5       0         -      71,868       -
 17     top, third run, leaf scan         detailed route   -          -            -          0         2,430  -            -
 18     top, run 14 through the ECO       GDS              -11.9      -32.3        -3.0       0         0 (1)  72,401       68,245
+19     top, fourth run, pins joined      clock tree       +11.1      0            +0.3       -         -      71,694       -
+20     top, fourth run, pins joined      global route     -17.8      -208.9       -20.8      0         -      71,825       -
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
 Runs 1 to 7 are the tile's and 8 to 18 the top's. Runs 12 to 14 are the
@@ -47,7 +49,10 @@ routed tile's views. Runs 15 to 17 are the third, placed again from the
 floorplan with the routed tile's abstract and with the scan chains
 stitched by clock leaf after the tree (top back-end record, section 4.16);
 run 17 was stopped after ten iterations of detailed routing, with 2,430
-router violations left, 2,426 of them M5 end-of-line keep-outs. Run 18 is
+router violations left, 2,426 of them M5 end-of-line keep-outs. Runs 19
+onwards are the fourth, placed again from the floorplan with the tile
+abstract's pin pieces joined to their pins and the grid laid over cut
+rows (section 4.18), at ``THREADS=12``. Run 18 is
 run 14's routed database taken through the ECO stage (grid laid again,
 305 flavour swaps), finish and GDS (section 4.17); its slack figures are
 the finish stage's. Run 14's slack figures are the sign-off command's
