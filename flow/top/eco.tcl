@@ -186,25 +186,31 @@ proc swap_hold_paths {margin setup_floor max_paths} {
   set swaps {}
   set paths [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
     -group_path_count $max_paths -endpoint_path_count 1 -slack_max $margin]
+  set path_count [llength $paths]
+  # The output pins of SLVT stages, gathered before the setup queries
+  # below, since each new path search frees the paths of the last one
+  set candidates {}
   foreach path_end $paths {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin eq "NULL" || ![$db_pin isOutputSignal]} { continue }
-      set inst [$db_pin getInst]
-      if {[dict exists $swaps [$inst getName]]} { continue }
-      set slow [slow_master $inst]
-      if {$slow eq "NULL"} { continue }
-      set setup [find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1]
-      if {[llength $setup] && [get_property [lindex $setup 0] slack] < $setup_floor} { continue }
-      dict set swaps [$inst getName] [list $inst $slow]
+      if {[slow_master [$db_pin getInst]] eq "NULL"} { continue }
+      lappend candidates $pin $db_pin
     }
+  }
+  foreach {pin db_pin} $candidates {
+    set inst [$db_pin getInst]
+    if {[dict exists $swaps [$inst getName]]} { continue }
+    set setup [find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < $setup_floor} { continue }
+    dict set swaps [$inst getName] [list $inst [slow_master $inst]]
   }
   dict for {name item} $swaps {
     lassign $item inst slow
     $inst swapMaster $slow
   }
-  return [list [llength $paths] [dict size $swaps]]
+  return [list $path_count [dict size $swaps]]
 }
 
 # Pins over the slew limit at the slow corner, from the checker's own report
