@@ -41,6 +41,7 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 18     top, run 14 through the ECO       GDS              -11.9      -32.3        -3.0       0         0 (1)  72,401       68,245
 19     top, fourth run, pins joined      clock tree       +11.1      0            +0.3       -         -      71,694       -
 20     top, fourth run, pins joined      global route     -17.8      -208.9       -20.8      0         -      71,825       -
+21     top, fourth run, pins joined      GDS              -15.6      -370.0       -25.0      0         0      71,825       60,391
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
 Runs 1 to 7 are the tile's and 8 to 18 the top's. Runs 12 to 14 are the
@@ -55,7 +56,9 @@ abstract's pin pieces joined to their pins and the grid laid over cut
 rows (section 4.18), at ``THREADS=12``. Run 18 is
 run 14's routed database taken through the ECO stage (grid laid again,
 305 flavour swaps), finish and GDS (section 4.17); its slack figures are
-the finish stage's. Run 14's slack figures are the sign-off command's
+the finish stage's. Run 21's slack figures are the sign-off command's (its TNS the finish
+stage's, which equals it) and its DRC figure the deck's count in the
+whole sign-off run; run 21 is the layout in the build folder. Run 14's slack figures are the sign-off command's
 (``slack`` check), and its DRC figure (1) is the detailed router's count
 of violations. Run 7's figures are the
 sign-off command's (``setup_slack_ns``, ``hold_slack_ns``,

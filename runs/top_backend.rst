@@ -763,17 +763,118 @@ The same change puts ``cut_rows`` ahead of ``pdngen`` in the grid stage
 macros from the start. The fourth run starts from the floorplan with both
 changes, at ``THREADS=12`` (``make top-backend THREADS=12``).
 
+4.19 Fourth run
+---------------
+
+The fourth run (runs 19 to 21) starts from the floorplan with the
+abstract of section 4.18 and the grid laid over cut rows, through
+``make top-backend THREADS=12`` (after the ECO fix below, a second make
+call continued from the routed database). Stage times at 12 threads:
+floorplan 10 s, grid 215 s (593 s on whole rows), global placement 261 s,
+repair 67 s, legal placement 34 s, tree 1,099 s, global route 1,554 s,
+detailed route 7,347 s, ECO analysis 218 s and apply 12 s, finish 233 s.
+
+After the tree the tiles were centred on the top registers' median of
+535.4 ps at SS within 8.1 ps after three rounds, and hold repair inserted
+2,884 buffers for 1,863 functional endpoints and 396 for 166 scan hops::
+
+   repaired   slow  setup WNS    11.1 ps  TNS        0.0 ps  hold WNS    17.5 ps  TNS        0.0 ps
+   repaired   fast  setup WNS   219.0 ps  TNS        0.0 ps  hold WNS     0.3 ps  TNS        0.0 ps
+
+Global route ended with no overflow (17.63% of the resources). Repair
+there took setup at SS from -24.8 to -17.8 ps and inserted 1,096 and 59
+hold buffers, but the saved database still misses hold at FF by 20.8 ps,
+on the scan hop from ``u_readout/u_written_flags/written[267]`` into
+``u_reset_ctrl/tile_rst_n``. The capturing flop's leaf buffer
+(``clkbuf_leaf_5_clk_regs``) sits 42 um from its parent and arrives
+450.0 ps after the edge at FF, against 351.6 ps for the launching leaf::
+
+   repaired   slow  setup WNS   -17.8 ps  TNS     -208.9 ps  hold WNS    12.7 ps  TNS        0.0 ps
+   repaired   fast  setup WNS   208.5 ps  TNS        0.0 ps  hold WNS   -20.8 ps  TNS      -27.7 ps
+
+Detailed routing converged in eight iterations, against ten that stalled
+at 2,430 in the third run; M5 end-of-line keep-outs were 69 after the
+first iteration, against 3,742::
+
+   iteration   0       1       2       3     4    5    6    7
+   violations  29,683  7,106   5,679   305   33   1    1    0
+
+   [INFO FLW-0050] detailed route: 0 violations
+   [INFO ANT-0002] Found 0 net violations.
+
+The ECO stage's analysis first crashed (signal 11 in
+``sta::PathExpanded::expand``): in its hold round, a path search for
+setup inside the loop over the hold paths freed those paths, which the
+second run's layout never showed because none of its hold paths held an
+SLVT stage. The round now gathers the SLVT stages' pins first. Its
+timing of the extracted layout, and the finish stage's::
+
+   routed     slow  setup WNS   -28.8 ps  TNS    -1454.3 ps  hold WNS     0.9 ps  TNS        0.0 ps
+   routed     fast  setup WNS   217.9 ps  TNS        0.0 ps  hold WNS   -25.0 ps  TNS     -202.0 ps
+   [INFO FLW-0081] setup round 4: 54 paths under 5 ps, 13 cells swapped
+   [INFO FLW-0075] slew round 2: 0 drivers swapped, 0 left
+   [INFO FLW-0083] hold round 1: 40 paths under 2 ps, 5 cells swapped back
+   [INFO FLW-0074] applied 306 threshold-voltage swaps
+   final      slow  setup WNS   -15.6 ps  TNS     -370.0 ps  hold WNS     0.9 ps  TNS        0.0 ps
+   final      fast  setup WNS   235.4 ps  TNS        0.0 ps  hold WNS   -25.0 ps  TNS     -194.8 ps
+
+The routed top has 60,391 cells (68,245 in the second run), 22.5% of them
+SLVT, at 69.0% utilization (``scripts/vt_share.py``).
+
+``signoff run signoff/ttag_top.toml -j 14 --record --out
+build/so_top_r19`` on this layout took 57 minutes and read::
+
+   SIGNOFF OPEN ttag_top (not signed off): 27 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+   OPEN  slack        setup/func/SS: -0.015555 ns, 45 of 17061 endpoints miss, by 0.37 ns in all
+                      hold/func/TT: -0.011186 ns, 2 of 17060 endpoints miss
+                      hold/func/FF: -0.025018 ns, u_readout/u_written_flags/written[267] to u_reset_ctrl/tile_rst_n/SI; 34 of 17060 endpoints miss
+   OPEN  clocks       port_skew/func/SS/clk: 0.062614 ns (at most 0.04455), u_readout/ro_data[62] at 0.53, mean 0.4674; 105 of 259 port registers over
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+                      note: the deck ran on 224 of the die's 1120 windows; --seed draws others
+                      note: 374916 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  macros       11 of 11 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  ir           2 of 2 items passed
+
+(lines shortened; all lines in ``runs/ttag_top_signoff_run21.txt``; the
+ring and shift modes read the same slack and skew). Every check but
+``slack`` and ``clocks`` passed: the LVS shorts and DRC markers of runs
+14 and 18, the grid shorts and the abstract's difference are gone, and
+the ECO stage left no slew miss. ``record`` wrote the top's 18 figures
+to ``runs/signoff.csv``; power read 168.0 mW (153.7 mW in the macros) and
+drop 1.42% (9.9 mV).
+
+The hold misses are new against the second run's layout (-3.0 ps on two
+scan hops there): 34 endpoints at FF, the worst the scan hop of section
+4.19's global route, then the L1A queue's ``head_bcid`` into the
+readout's ``req_bcid`` (-17.9 ps). They need delay cells, which a routed
+top takes only with an incremental detailed route. On the 2,420-cell cut
+of section 4.18 (``scripts/pin_access_probe.tcl``, steps ``eco_route``
+and ``eco``, three threads), such a route after ten inserted buffers
+spent 5 min 0 s on its first iteration, against 4 min 39 s for the cut's
+first route from its guides: the router works through the whole layout
+again. On the top that is of the order of the detailed route itself
+(7,347 s), and it was not run. The port skew of
+105 port registers (62.6 ps against 44.55 ps, 0.11 ps over in run 18)
+was not traced; the ECO stage does not touch clock nets.
+
 5. Not Done
 ===========
 
 The following were not built or not checked, and each stands in the
 pending list with its reason where the sign-off command judges it.
 
-- Timing fixes that need new cells: the 4 setup endpoints behind the gated
-  merge branch, the 2 scan-hop hold misses, the one slew pin and the port
-  skew leaf (section 4.17).
-- Flat timing, the latency report and the scan shift check on run 18;
-  they stand for run 14, whose clock tree and connectivity run 18 keeps.
-- A whole sign-off run of a layout routed with the final abstract, with
-  ``--record``.
+- Hold buffers on the routed top for the 34 hold misses at FF, and the
+  incremental detailed route they need (section 4.19).
+- The port registers' skew at the top (105 of 259 over the 44.55 ps
+  window at SS in run 21): not traced.
+- Setup at SS on 45 endpoints (-15.6 ps): the flavour-swap ECO stops
+  where a path is SLVT from end to end or its four rounds end.
+- ``make signoff`` from a clean checkout end to end; the fourth run was
+  built by ``make top-backend`` from the floorplan, on the tile's build
+  and views of earlier sessions (its views written again with
+  ``make tile-views-final -o build/ttag_tile/6_final.odb``).
 - The double-width rule and the H-tree of the plan.

@@ -18,52 +18,45 @@ ring.
 The design is **not signed off**. The tile (`ttag_tile`) is signed off:
 its whole sign-off run ends with SIGNOFF PASS (26 checks passed, 8 not
 applicable), last run with `signoff` 1.6d at `b1e52ac`. The top
-(`ttag_top`) has a routed database, GDS and a complete sign-off run of
-all 34 checks in the func, ring and shift modes (`build/so_top_r2`, the
-second back-end run's layout, run at `07ff96c`):
+(`ttag_top`) is routed from a clean floorplan by `make top-backend`
+(fourth back-end run, runs 19 to 21, `THREADS=12`) and judged by a whole
+sign-off run of all 34 checks in the func, ring and shift modes, with
+`--record` (`build/so_top_r19`, run at `46e918d`, 57 minutes at `-j 14`):
 
-    SIGNOFF FAIL ttag_top (not signed off): 22 passed; failed: drc; open: macros, routing, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN ttag_top (not signed off): 27 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
 Its misses, each in `signoff/pending` with its figure, are setup at SS
-(-30.6 ps on 103 endpoints), hold at FF (-3.0 ps on two scan hops), 111
-pins over the slew limit at SS, a port skew 0.07 ps over its window on
-two trigger-output registers, the tile abstract that the layout was
-placed with, 7 LVS shorts, 28 shorts of the power grid with the macros'
-obstructions, and 271,087 DRC markers in eight rules, most of them V1
-inside the tiles' outlines. Drop (1.38%), power (168.2 mW) and the other
-22 checks passed. The top's verdict lines are in
-`runs/ttag_top_signoff_run14.txt`.
+(-15.6 ps on 45 of 17,061 endpoints, 0.37 ns in all), hold at FF
+(-25.0 ps on 34 endpoints, the worst a scan hop into the reset
+controller) and at TT (-11.2 ps on 2), and a port skew of 62.6 ps at SS
+against 44.55 ps (105 of 259 port registers off the mean by more).
+DRC (0 markers in the judged rules on 224 of 1,120 windows), LVS,
+routing, macros, electrical, grid, drop (1.42%, 9.9 mV) and power
+(168.0 mW, 153.7 mW of it in the macros) passed; `record` wrote the
+top's 18 figures to `runs/signoff.csv` for the first time.
+Verdict lines: `runs/ttag_top_signoff_run21.txt`.
 
-The grid shorts have a found cause: the grid stage laid the rails on
-whole rows before the taps cut the rows at the macros, so M1 and M2 rails,
-their via stacks and M5 straps ran over the SRAMs and tiles (top back-end
-record, section 4.15). The ECO stage (`flow/top/eco.tcl`, after detailed
-route) now lays the grid again over the cut rows, which only removes metal,
-and swaps LVT and SLVT twins for setup, slew and hold without moving a
-cell or a wire (section 4.14).
+What changed since the second run's layout (top back-end record,
+sections 4.15 to 4.19):
 
-The second run's routed database taken through the ECO stage (run 18,
-section 4.17, built at `0018161`) was judged by `signoff run --only
-lvs,routing,drc,grid,ir,macros,slack,clocks,electrical`
-(`build/so_top_eco`): setup at SS -11.9 ps on 4 endpoints (from 103),
-hold at FF -3.0 ps on the same two scan hops, one pin over the slew limit
-(0.337 ns, from 111), the same port skew, `grid`, `ir` (1.41%) and every
-item of `routing` passed (the 28 grid shorts are gone; the check failed
-only on its then stale pending row, now removed), and the deck's markers
-fell from 271,087 to 2 (M4 spacing 0.4 um below a south tile's top edge).
-LVS finds 36 shorts; the five it names are tile pins and top nets joined to
-each other, and with the grid out of the tiles they are taken to be those
-of the post-tree abstract that this layout was routed with. Verdict lines:
-`runs/ttag_top_signoff_run18.txt`.
+- the tile abstract joins the wire pieces that continue each pin inward
+  to that pin (`scripts/abstract_pins.py`), where `write_abstract_lef`
+  had made them obstructions; routed with the old abstract, the third run
+  had stalled at 2,426 M5 end-of-line keep-outs beside the tile's pins,
+  and the fourth run's detailed route converged to 0 violations in eight
+  iterations;
+- the grid stage cuts the rows at the macros before `pdngen`, so no rail,
+  via stack or M5 strap runs over the SRAMs and tiles (the second run's
+  28 routing shorts and most of its 271,087 DRC markers);
+- the ECO stage (`flow/top/eco.tcl`) swaps LVT and SLVT twins on the
+  routed top for setup, slew and hold, without moving a cell or a wire:
+  306 swaps took setup at SS from -28.8 to -15.6 ps and the slew misses
+  to none.
 
-A third back-end run, placed from the floorplan with the routed tile's
-abstract and with scan chains stitched by clock leaf, reached global
-route with no overflow at -12.3 ps (3,939 hold buffers after the tree
-against 8,197), but its detailed routing stalled at 2,430 violations,
-2,426 of them M5 end-of-line keep-outs beside the tile's M5 pins, and was
-stopped (section 4.16). The final abstract carries stubs of the tile's own
-M5 wires within 0.5 um of its edge; an abstract or a tile route that
-keeps them clear of the pins is the next step.
+Flat timing through the eight tiles' netlists and parasitics on the
+fourth run's layout (`make flat-timing`) reads -15.6 ps setup at SS, as
+the sign-off run does through the tiles' views, and no path across a
+tile's pins misses at SS (worst +121.1 ps setup, +24.1 ps hold).
 
 The table below gives the targets of the specification against the
 measured figures, with the run and commit behind each. Slack is at SS
@@ -72,21 +65,20 @@ measured figures, with the run and commit behind each. Slack is at SS
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 891 ps | tile routed: setup +93.3 ps (SS), hold +16.9 ps (FF), extracted | tile sign-off run, `b1e52ac` |
-| | | top routed: setup -30.6 ps (SS, 103 endpoints, TNS -763 ps), hold -3.0 ps (FF, 2 endpoints), open | top sign-off run `build/so_top_r2`, `07ff96c` |
-| | | top routed, through the ECO stage (run 18): setup -11.9 ps (SS, 4 endpoints, TNS -32.3 ps), hold -3.0 ps (FF, 2 endpoints), open | `signoff run --only ...` `build/so_top_eco`, `0018161` |
-| | | flat through the eight tiles on the routed top (run 14, before the ECO stage; not run on run 18): -31.8 ps setup (SS, 115 endpoints), -3.0 ps hold (FF, 9 endpoints), open | `make flat-timing`, `79e5bd1` |
+| | | top routed (run 21): setup -15.6 ps (SS, 45 of 17,061 endpoints, TNS -370 ps), hold -25.0 ps (FF, 34 endpoints) and -11.2 ps (TT, 2 endpoints), open | top sign-off run `build/so_top_r19`, `46e918d` |
+| | | flat through the eight tiles on the routed top (run 21): -15.6 ps setup (SS, 45 endpoints, TNS -370 ps), hold +0.9 ps at SS; no path across a tile pin misses at SS (+121.1 ps setup, +24.1 ps hold); FF run pending at this commit | `make flat-timing`, `46e918d` |
 | Throughput | 28 cycles per crossing | 28 | bench `test=workload`, `b1e52ac` |
 | Triplets scored | 220 per crossing | 220 | bench `test=workload`, `b1e52ac` |
 | Latency | at most 64 cycles, constant | 62 in every crossing | bench `test=workload`, `b1e52ac` |
-| Size | about 210,000 cells as placed | 8 x 28,087 (placed tile) + 51,723 (placed top) = 276,419 (open) | synthesis and placement records, `6d608ee` |
+| Size | about 210,000 cells as placed | 8 x 28,087 (placed tile) + 51,723 (placed top) = 276,419 (open); the routed top of run 21 holds 60,391 with its tree and hold buffers | synthesis and placement records, `6d608ee`; top sign-off run `build/so_top_r19` |
 | Die | outline of the placed top | 552.2 x 192.46 um = 106,276 um2 | top floorplan, `6d608ee` |
 | Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | tile placement, `c1fa27a` |
-| SLVT share | at most 35% per partition | tile 14.9% (routed); top 19.4% of 68,245 cells, utilization 69.5% (globally routed); 19.9% after the ECO stage (run 18) | `scripts/vt_share.py`, `c4f70a0`; run 18 `0018161` |
+| SLVT share | at most 35% per partition | tile 14.9% (routed); top 22.5% of 60,391 cells, utilization 69.0% (run 21, after the ECO stage) | `scripts/vt_share.py`, `c4f70a0`; run 21 `46e918d` |
 | Clock insertion | at most 590 ps | every tile's registers at most 526.2 ps and the top's at most 544.4 ps at SS, routed and extracted | `make top-latency`, `runs/ttag_top_clock_latency.txt`, `c51b30d` |
 | Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 96.4 ps over every register of the hierarchy at SS, 83.5 ps at TT, 81.4 ps at FF | same |
-| Power | (no limit) | tile 15.34 mW over the workload's crossings; top 168.2 mW over the same window, 153.7 mW of it in the macros (each tile at its own run's figure) | tile sign-off run `b1e52ac`; top `build/so_top_r2`, `07ff96c` |
-| Static IR drop | tile 1%, top 2% | tile 0.22%; top 1.38% (9.7 mV) with the bumps as sources, `ir` passed | tile sign-off run; top `build/so_top_r2`, `07ff96c` |
-| Routing | no overflow, no DRC | tile DRC and LVS clean; top run 14: detailed route 0 router violations, sign-off 271,087 DRC markers in eight rules, 7 LVS shorts, 28 grid shorts with the macros; run 18 (grid laid again): routing check passed, 2 DRC markers, 36 LVS shorts (open) | top `build/so_top_r2`, `07ff96c`; `build/so_top_eco`, `0018161` |
+| Power | (no limit) | tile 15.34 mW over the workload's crossings; top 168.0 mW over the same window, 153.7 mW of it in the macros (each tile at its own run's figure) | tile sign-off run `b1e52ac`; top `build/so_top_r19`, `46e918d` |
+| Static IR drop | tile 1%, top 2% | tile 0.22%; top 1.42% (9.9 mV) with the bumps as sources, `ir` passed | tile sign-off run; top `build/so_top_r19`, `46e918d` |
+| Routing | no overflow, no DRC | tile DRC and LVS clean; top run 21: no overflow, detailed route 0 router violations, `drc`, `lvs` and `routing` passed (the deck on 224 of 1,120 windows; 374,916 markers in 17 rules that stock blocks break too are not judged by the command) | top `build/so_top_r19`, `46e918d` |
 | Coverage | 90% lines and branches | 100% and 100% | tile sign-off run, `b1e52ac` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/ttag_tile.toml --record`, `b1e52ac` |
 | Scan shift | every chain | tile: 2,412 and 1,513 flops; top: 18 chains (7,740, 28, then 2,412 and 1,513 per tile), 0 mismatches on the final netlists | `check-scan-tile`, `check-scan-top`, `c51b30d` |
