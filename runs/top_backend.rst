@@ -847,6 +847,17 @@ the ECO stage left no slew miss. ``record`` wrote the top's 18 figures
 to ``runs/signoff.csv``; power read 168.0 mW (153.7 mW in the macros) and
 drop 1.42% (9.9 mV).
 
+Flat timing through the tiles' netlists and parasitics (``make
+flat-timing``, 31 minutes a corner at two threads) reads the same::
+
+   slow    func       -15.6       -370.0      45        0.9          0.0       0      121.1       24.1
+   fast    func       240.1          0.0       0      -25.0       -197.2      34      327.7        0.4
+
+(columns: setup WNS, TNS and misses, hold WNS, TNS and misses, then the
+worst setup and hold slack across a tile's pin). No path across a tile's
+pins misses; the worst at FF holds by 0.4 ps, from ``u_tile0``'s
+candidate output into the merge.
+
 The hold misses are new against the second run's layout (-3.0 ps on two
 scan hops there): 34 endpoints at FF, the worst the scan hop of section
 4.19's global route, then the L1A queue's ``head_bcid`` into the
@@ -873,7 +884,8 @@ pending list with its reason where the sign-off command judges it.
   window at SS in run 21): not traced.
 - Setup at SS on 45 endpoints (-15.6 ps): the flavour-swap ECO stops
   where a path is SLVT from end to end or its four rounds end.
-- ``make signoff`` from a clean checkout end to end; the fourth run was
+- ``make signoff`` from a clean checkout end to end (the project checks
+  after layout were run one by one on the fourth run); the fourth run was
   built by ``make top-backend`` from the floorplan, on the tile's build
   and views of earlier sessions (its views written again with
   ``make tile-views-final -o build/ttag_tile/6_final.odb``).

@@ -54,9 +54,10 @@ sections 4.15 to 4.19):
   to none.
 
 Flat timing through the eight tiles' netlists and parasitics on the
-fourth run's layout (`make flat-timing`) reads -15.6 ps setup at SS, as
-the sign-off run does through the tiles' views, and no path across a
-tile's pins misses at SS (worst +121.1 ps setup, +24.1 ps hold).
+fourth run's layout (`make flat-timing`) reads -15.6 ps setup at SS and
+-25.0 ps hold at FF, as the sign-off run does through the tiles' views,
+and no path across a tile's pins misses (worst +121.1 ps setup at SS,
++0.4 ps hold at FF, from u_tile0's candidate output into the merge).
 
 The table below gives the targets of the specification against the
 measured figures, with the run and commit behind each. Slack is at SS
@@ -66,7 +67,7 @@ measured figures, with the run and commit behind each. Slack is at SS
 |---|---|---|---|
 | Clock | 891 ps | tile routed: setup +93.3 ps (SS), hold +16.9 ps (FF), extracted | tile sign-off run, `b1e52ac` |
 | | | top routed (run 21): setup -15.6 ps (SS, 45 of 17,061 endpoints, TNS -370 ps), hold -25.0 ps (FF, 34 endpoints) and -11.2 ps (TT, 2 endpoints), open | top sign-off run `build/so_top_r19`, `46e918d` |
-| | | flat through the eight tiles on the routed top (run 21): -15.6 ps setup (SS, 45 endpoints, TNS -370 ps), hold +0.9 ps at SS; no path across a tile pin misses at SS (+121.1 ps setup, +24.1 ps hold); FF run pending at this commit | `make flat-timing`, `46e918d` |
+| | | flat through the eight tiles on the routed top (run 21): -15.6 ps setup (SS, 45 endpoints, TNS -370 ps), -25.0 ps hold (FF, 34 endpoints, TNS -197 ps), as the sign-off run reads through the views; no path across a tile pin misses (worst +121.1 ps setup at SS, +0.4 ps hold at FF), open | `make flat-timing`, `46e918d` |
 | Throughput | 28 cycles per crossing | 28 | bench `test=workload`, `b1e52ac` |
 | Triplets scored | 220 per crossing | 220 | bench `test=workload`, `b1e52ac` |
 | Latency | at most 64 cycles, constant | 62 in every crossing | bench `test=workload`, `b1e52ac` |
