@@ -86,7 +86,7 @@ $(eval $(call tile_stage,3_3_placed,detail_place,$(TILE_DIR)/3_2_repair.odb))
 TILE_VIEWS  := $(TILE_DIR)/views
 TILE_LIBS   := $(foreach corner,slow typical fast,$(TILE_VIEWS)/ttag_tile_$(corner).lib)
 
-$(TILE_VIEWS)/ttag_tile_%.lib: $(TILE_DIR)/3_3_placed.odb flow/common/write_abstract.tcl constraints/ttag_tile.views.sdc
+$(TILE_VIEWS)/ttag_tile_%.lib: $(TILE_DIR)/3_3_placed.odb flow/common/write_abstract.tcl scripts/abstract_pins.py constraints/ttag_tile.views.sdc
 	mkdir -p $(TILE_DIR)/logs
 	ABSTRACT_DESIGN=ttag_tile ABSTRACT_CORNER=$* ABSTRACT_DB=$< \
 	ABSTRACT_SDC=constraints/ttag_tile.views.sdc ABSTRACT_DIR=$(TILE_VIEWS) ABSTRACT_TOP_LAYER=M6 \

@@ -17,7 +17,8 @@
 # The core is given in microns in the block's frame. The script prints how
 # many rectangles it moved, by layer, and fails when a moved rectangle would
 # join two pins (a short in the block), or when the LEF has a line that it
-# does not understand inside a pin or the OBS. A rectangle that leaves the
+# does not understand inside a pin or the OBS (placed vias are kept as they
+# are, and take no part). A rectangle that leaves the
 # core on more than one side is the core's own obstruction or a strap
 # across it, and stays.
 
@@ -28,6 +29,7 @@ from collections import Counter, defaultdict
 
 RECT = re.compile(r"^\s*RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;\s*$")
+VIA = re.compile(r"^\s*VIA\s+(?:MASK\s+\d+\s+)?[-\d.]+\s+[-\d.]+\s+\S+\s*;\s*$")
 
 
 def touches(a, b):
@@ -75,6 +77,8 @@ def parse(lines):
                 layer = LAYER.match(line).group(1)
             elif RECT.match(line):
                 obs.append((index, layer, tuple(float(v) for v in RECT.match(line).groups())))
+            elif VIA.match(line):
+                pass            # a placed via stays where it is
             else:
                 sys.exit(f"abstract_pins: line {index + 1} in OBS not understood: {line.strip()}")
             continue
@@ -94,6 +98,8 @@ def parse(lines):
                 layer = LAYER.match(line).group(1)
             elif RECT.match(line):
                 pins[pin].append((layer, tuple(float(v) for v in RECT.match(line).groups())))
+            elif VIA.match(line):
+                pass            # a placed via stays where it is
             else:
                 sys.exit(f"abstract_pins: line {index + 1} in PIN {pin} not understood: {line.strip()}")
         elif pin is None and words[0] == "OBS":

@@ -40,6 +40,7 @@ MACRO block
     PORT
       LAYER M6 ;
         RECT  0 5 10 5.2 ;
+      VIA 5 5.1 via6_7 ;
     END
   END VDD
   OBS
@@ -85,6 +86,8 @@ def test_pieces_join_their_pins(tmp_path):
     assert "RECT  4 0.1 4.024 0.6 ;" in obs
     assert "RECT  1 1 9 9 ;" in obs
     assert "RECT  0 5 10 5.2 ;" in obs
+    # A supply pin's placed via passes through
+    assert "VIA 5 5.1 via6_7 ;" in section(out, "PIN VDD", "END VDD")
 
 
 def test_piece_touching_two_pins_fails(tmp_path):

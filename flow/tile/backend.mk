@@ -56,7 +56,7 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(TILE_DIR)/objects/klayout.lyt
 # parasitics. They replace the placement-stage views of the same names.
 TILE_FINAL_VIEWS := $(foreach corner,slow typical fast,$(TILE_DIR)/views/final_$(corner).stamp)
 
-$(TILE_DIR)/views/final_%.stamp: $(TILE_FINAL) flow/common/write_abstract.tcl constraints/ttag_tile.views.sdc
+$(TILE_DIR)/views/final_%.stamp: $(TILE_FINAL) flow/common/write_abstract.tcl scripts/abstract_pins.py constraints/ttag_tile.views.sdc
 	mkdir -p $(TILE_DIR)/views $(TILE_DIR)/logs
 	ABSTRACT_DESIGN=ttag_tile ABSTRACT_CORNER=$* ABSTRACT_DB=$< ABSTRACT_SPEF=$(TILE_DIR)/6_final.spef \
 	ABSTRACT_SDC=constraints/ttag_tile.views.sdc ABSTRACT_DIR=$(TILE_DIR)/views ABSTRACT_TOP_LAYER=M6 \

@@ -113,7 +113,7 @@ top_spef         = $(TOP_DIR)/6_final_$(if $(filter fast,$(1)),fast,slow).spef
 
 $(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/6_final_fast.spef: $(TOP_DIR)/6_final.odb
 
-$(TOP_VIEWS)/final_%.stamp: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final_slow.spef flow/common/write_abstract.tcl constraints/ttag_top.views.sdc
+$(TOP_VIEWS)/final_%.stamp: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final_slow.spef flow/common/write_abstract.tcl scripts/abstract_pins.py constraints/ttag_top.views.sdc
 	mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
 	ABSTRACT_DESIGN=ttag_top ABSTRACT_CORNER=$* ABSTRACT_DB=$< ABSTRACT_SPEF=$(call top_spef,$*) \
 	ABSTRACT_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/ttag_tile_$*.lib" \
