@@ -134,10 +134,13 @@ the spread over every register of the hierarchy: the top's registers by their
 own arrival, and the tiles' registers by the pin's arrival plus the view's
 shortest and longest insertion. The run fails when a tile is over the cap,
 or when the spread exceeds 100 ps at any corner. ``make top-latency-bad``
-sets the spread limit to 90 ps, under the routed top's 96.4 ps at SS, and
+sets the spread limit to 90 ps, under the second run's 96.4 ps at SS, and
 must see the run fail.
 ``make top-latency`` runs it on the routed top with its extracted
-parasitics, and writes ``runs/ttag_top_clock_latency.txt``.
+parasitics, and writes ``runs/ttag_top_clock_latency.txt`` when it passes.
+On the fourth run's layout (run 21) it fails, with a spread of 132.5 ps at
+SS; the report was copied to ``runs/ttag_top_clock_latency.txt`` by hand,
+so that the miss stands in the record.
 
 ``scripts/boundary_hold.py`` counts the hold buffers that the top put in
 front of each tile's inputs and behind each tile's outputs, and the longest

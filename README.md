@@ -75,8 +75,8 @@ measured figures, with the run and commit behind each. Slack is at SS
 | Die | outline of the placed top | 552.2 x 192.46 um = 106,276 um2 | top floorplan, `6d608ee` |
 | Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | tile placement, `c1fa27a` |
 | SLVT share | at most 35% per partition | tile 14.9% (routed); top 22.5% of 60,391 cells, utilization 69.0% (run 21, after the ECO stage) | `scripts/vt_share.py`, `c4f70a0`; run 21 `46e918d` |
-| Clock insertion | at most 590 ps | every tile's registers at most 526.2 ps and the top's at most 544.4 ps at SS, routed and extracted | `make top-latency`, `runs/ttag_top_clock_latency.txt`, `c51b30d` |
-| Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 96.4 ps over every register of the hierarchy at SS, 83.5 ps at TT, 81.4 ps at FF | same |
+| Clock insertion | at most 590 ps | every tile's registers at most 525.1 ps and the top's at most 574.0 ps at SS, routed and extracted (run 21) | `make top-latency`, `runs/ttag_top_clock_latency.txt`, `46e918d` |
+| Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 132.5 ps over every register of the hierarchy at SS, 127.4 ps at TT, 126.8 ps at FF (run 21, the check fails: the readout's output registers arrive last); port skew 62.6 ps against 44.55 ps (sign-off `clocks`, open) | same; top sign-off run `build/so_top_r19` |
 | Power | (no limit) | tile 15.34 mW over the workload's crossings; top 168.0 mW over the same window, 153.7 mW of it in the macros (each tile at its own run's figure) | tile sign-off run `b1e52ac`; top `build/so_top_r19`, `46e918d` |
 | Static IR drop | tile 1%, top 2% | tile 0.22%; top 1.42% (9.9 mV) with the bumps as sources, `ir` passed | tile sign-off run; top `build/so_top_r19`, `46e918d` |
 | Routing | no overflow, no DRC | tile DRC and LVS clean; top run 21: no overflow, detailed route 0 router violations, `drc`, `lvs` and `routing` passed (the deck on 224 of 1,120 windows; 374,916 markers in 17 rules that stock blocks break too are not judged by the command) | top `build/so_top_r19`, `46e918d` |
