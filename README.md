@@ -82,7 +82,7 @@ measured figures, with the run and commit behind each. Slack is at SS
 | Routing | no overflow, no DRC | tile DRC and LVS clean; top run 21: no overflow, detailed route 0 router violations, `drc`, `lvs` and `routing` passed (the deck on 224 of 1,120 windows; 374,916 markers in 17 rules that stock blocks break too are not judged by the command) | top `build/so_top_r19`, `46e918d` |
 | Coverage | 90% lines and branches | 100% and 100% | tile sign-off run, `b1e52ac` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/ttag_tile.toml --record`, `b1e52ac` |
-| Scan shift | every chain | tile: 2,412 and 1,513 flops; top: 18 chains (7,740, 28, then 2,412 and 1,513 per tile), 0 mismatches on the final netlists | `check-scan-tile`, `check-scan-top`, `c51b30d` |
+| Scan shift | every chain | tile: 2,412 and 1,513 flops; top: 18 chains (7,740, 28, then 2,412 and 1,513 per tile), 0 mismatches on the final netlists (run 21) | `check-scan-tile`, `c51b30d`; `check-scan-top`, `46e918d` |
 | Four-state reset | no unknown control output | RTL and placed tile: none unknown | `scripts/reset_xcheck.py`, `02a043e` |
 | Mutants | 85% of 30, 14 of 20 in control | 26 of 30, 18 of 20 (top draw) | top sign-off run, `c51b30d` |
 
