@@ -186,11 +186,13 @@ extracted unless an estimate is named.
        ``ring_out`` equals ``config.mem``.
    * - R5
      - Clock report of the routed top and the sign-off ``clocks`` check
-     - miss by 0.07 ps
-     - The tiles' registers are centred within 7 ps of the top registers'
-       median. The sign-off run finds 2 of 259 port registers outside the
-       port window at SS: ``u_trig_out/trig_out_data[9]`` at 417.6 ps
-       against a mean of 462.2 ps, 44.6 ps against 44.55 ps.
+     - miss by 18.1 ps
+     - Fourth run (run 21): the tiles' registers are centred within 8.1 ps
+       of the top registers' median after the tree, but the whole sign-off
+       run finds 105 of 259 port registers outside the port window at SS:
+       ``u_readout/ro_data[62]`` at 530.0 ps against a mean of 467.4 ps,
+       62.6 ps against 44.55 ps (the second run's layout missed by 0.07 ps
+       on 2 registers).
    * - R6
      - Placed timing of the merge, ``FIGURE latency_cycles``
      - pass
@@ -201,19 +203,22 @@ extracted unless an estimate is named.
      - No overflow on M2 to M7, 17.84% of the resources used.
    * - R8
      - Per-tile clock latency report
-     - pass
-     - On the routed and extracted top, every tile's registers at most
-       526.2 ps and the top's at most 544.4 ps at SS against 590 ps, and
-       a spread of 96.4 ps over the hierarchy against 100 ps. The stock
-       tree stands in for the planned H-tree.
+     - miss by 32.5 ps
+     - Fourth run (run 21), routed and extracted: every tile's registers at
+       most 525.1 ps and the top's at most 574.0 ps at SS against 590 ps,
+       but a spread of 132.5 ps over the hierarchy against 100 ps, the late
+       end being the readout's output registers (the second run read
+       96.4 ps). The stock tree stands in for the planned H-tree.
    * - R9
      - Flat timing at FF, hold buffers per tile
-     - miss by 1.4 ps
-     - Flat timing of the routed and extracted top through all eight tiles
-       misses hold at FF on nine endpoints, by 3.0 ps at worst. The worst
-       across a tile's pin is ``u_tile2``'s candidate output into the
-       merge, by 1.4 ps, which the views met. The top put 333 hold buffers
-       at the tiles' pins (top back-end record, section 4.12).
+     - pass across the pins; hold misses inside the top
+     - Fourth run (run 21): flat timing of the routed and extracted top
+       through all eight tiles misses hold at FF on 34 endpoints inside
+       the top, by 25.0 ps at worst, the same that the sign-off run reads
+       through the views; every path across a tile's pin holds, the worst
+       by 0.4 ps (``u_tile0``'s candidate output into the merge). The top
+       put 175 hold buffers at the tiles' pins (top back-end record,
+       section 4.19).
    * - S1
      - ``test=readout`` on the ``gaps`` case
      - pass
