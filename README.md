@@ -58,6 +58,15 @@ fourth run's layout (`make flat-timing`) reads -15.6 ps setup at SS and
 -25.0 ps hold at FF, as the sign-off run does through the tiles' views,
 and no path across a tile's pins misses (worst +121.1 ps setup at SS,
 +0.4 ps hold at FF, from u_tile0's candidate output into the merge).
+The scan shift through the top's 18 chains passes on the final netlists.
+The clock latency report keeps every tile within 590 ps but fails its
+spread target: 132.5 ps over every register of the hierarchy at SS against
+100 ps (`clock_spread` in `signoff/pending`). The port skew, that spread
+and the worst hold miss trace to one overloaded branch of the top's
+register tree (top back-end record, section 4.19). The top's tree is the
+stock builder's with the tiles centred; the plan's H-tree on M6 and M7
+with a double-width rule was not built, and `make signoff` has not been
+run end to end from a clean checkout.
 
 The table below gives the targets of the specification against the
 measured figures, with the run and commit behind each. Slack is at SS
