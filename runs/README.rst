@@ -44,26 +44,28 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 21     top, fourth run, pins joined      GDS              -15.6      -370.0       -25.0      0         0      71,825       60,391
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7 are the tile's and 8 to 18 the top's. Runs 12 to 14 are the
+Runs 1 to 7 are the tile's and 8 to 21 the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
 routed tile's views. Runs 15 to 17 are the third, placed again from the
 floorplan with the routed tile's abstract and with the scan chains
 stitched by clock leaf after the tree (top back-end record, section 4.16);
 run 17 was stopped after ten iterations of detailed routing, with 2,430
-router violations left, 2,426 of them M5 end-of-line keep-outs. Runs 19
-onwards are the fourth, placed again from the floorplan with the tile
-abstract's pin pieces joined to their pins and the grid laid over cut
-rows (section 4.18), at ``THREADS=12``. Run 18 is
+router violations left, 2,426 of them M5 end-of-line keep-outs. Run 18 is
 run 14's routed database taken through the ECO stage (grid laid again,
 305 flavour swaps), finish and GDS (section 4.17); its slack figures are
-the finish stage's. Run 21's slack figures are the sign-off command's (its TNS the finish
-stage's, which equals it) and its DRC figure the deck's count in the
-whole sign-off run; run 21 is the layout in the build folder. Run 14's slack figures are the sign-off command's
-(``slack`` check), and its DRC figure (1) is the detailed router's count
-of violations. Run 7's figures are the
-sign-off command's (``setup_slack_ns``, ``hold_slack_ns``,
-``drc_violations``, ``cell_area_um2``, ``placed_cells``); the others are
-the flow's own reports. Runs 8 to 13 time the tiles by their Liberty views.
+the finish stage's. Runs 19 to 21 are the fourth, placed again from the
+floorplan with the tile abstract's pin pieces joined to their pins and
+the grid laid over cut rows (sections 4.18 and 4.19), at ``THREADS=12``;
+run 21 is the layout in the build folder.
+
+Run 21's slack figures are the sign-off command's (its TNS also the
+finish stage's, which equals it), and its DRC figure the deck's count of
+judged markers in the whole sign-off run. Run 14's slack figures are the
+sign-off command's (``slack`` check), and its DRC figure (1) is the
+detailed router's count of violations. Run 7's figures are the sign-off
+command's (``setup_slack_ns``, ``hold_slack_ns``, ``drc_violations``,
+``cell_area_um2``, ``placed_cells``); the others are the flow's own
+reports. Runs 8 to 13 time the tiles by their Liberty views.
 
 2. Records
 ==========
@@ -84,8 +86,10 @@ Record                            Contents
 ``top_backend.rst``               top clock tree, routing and finish
 ``function_checks.rst``           testbench, coverage and mutant runs
 ``ttag_top_clock_latency.txt``    per-tile clock latency and hierarchy spread
-                                  of the routed top
+                                  of the routed top (run 21; the spread check
+                                  fails, copied by hand)
 ``ttag_top_boundary_hold.txt``    hold buffers at each tile's pins
 ``ttag_handoff_manifest.txt``     hand-off files with sizes and SHA-256 sums
-``signoff.csv``                   the tile's recorded sign-off figures
+``ttag_top_signoff_run21.txt``    verdict lines of the top's whole sign-off run
+``signoff.csv``                   both levels' recorded sign-off figures
 ================================  ===============================================
