@@ -10,6 +10,8 @@ FLOW_HOME   ?= /opt/orfs/flow
 # The flow scripts read it from the environment
 export FLOW_HOME
 THREADS     := 8
+# Extra arguments to each signoff run, e.g. SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
 OPENROAD    := /usr/bin/time -f 'Elapsed %e s, peak %M kB' openroad -exit -no_init -threads $(THREADS)
 
 # ===========================================================================

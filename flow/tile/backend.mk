@@ -84,4 +84,4 @@ tile-views-final: $(TILE_FINAL_VIEWS)
 tile-image: $(TILE_DIR)/6_final.png
 
 tile-signoff: tile-final
-	signoff run signoff/ttag_tile.toml -j $(THREADS) --out $(TILE_SIGNOFF) 2>&1 | tee $(TILE_DIR)/logs/signoff.log
+	signoff run signoff/ttag_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TILE_SIGNOFF) 2>&1 | tee $(TILE_DIR)/logs/signoff.log

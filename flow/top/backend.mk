@@ -166,4 +166,4 @@ top-drop: $(TOP_DIR)/3_3_placed.odb flow/top/drop.tcl flow/top/grid.tcl
 	$(OPENROAD) -no_splash flow/top/drop.tcl 2>&1 | tee $(TOP_DIR)/logs/drop.log
 
 top-signoff: top-backend
-	signoff run signoff/ttag_top.toml -j $(THREADS) --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP_DIR)/logs/signoff.log
+	signoff run signoff/ttag_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP_DIR)/logs/signoff.log

@@ -153,20 +153,58 @@ if {[info exists ::env(TOP_SCAN_BY_LEAF)] && !$::env(TOP_SCAN_BY_LEAF)} {
   set scan_hold_margin      ""
 }
 
+# Extra hold margin, in ps, on the paths from the scan input ports, for the
+# repair only. The smaller scan margin is meant for a hop that launches and
+# captures on one clock leaf, where a shift of that leaf's arrival moves
+# both ends alike. A path from scan_in launches at the mean clock arrival
+# (the port budget's reference) instead, so a shift of the capturing leaf
+# goes straight into its slack: in the sixth run the one hold miss left at
+# sign-off was scan_in[0] into an SI pin, at -0.092 ps after the global-route
+# repair had left it at least 15 ps (top back-end record, section 4.21).
+# During the repair the ports' minimum input delay is lowered by this much,
+# and set back to the port budget's 0 afterwards.
+set scan_port_hold_extra 15
+
+# Sets the minimum input delay of every scan input port to -extra against
+# the reference that the port budgets use (ttag_top.ports.sdc). Even chains
+# run on clk and odd chains on ring_clk.
+proc set_scan_port_min_delay {extra} {
+  foreach {var clock} {core clk ring ring_clk} {
+    if {![info exists ::$var] || [lindex [set ::$var] 1] ne $clock} {
+      error "set_scan_port_min_delay: the port budgets' reference for $clock (::$var) is not defined"
+    }
+  }
+  set ports [get_ports -quiet scan_in*]
+  if {[llength $ports] == 0} {
+    error "set_scan_port_min_delay: no scan input port"
+  }
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {![regexp {^scan_in\[([0-9]+)\]$} $name -> chain]} {
+      error "set_scan_port_min_delay: unexpected port $name"
+    }
+    set ref [expr {$chain % 2 == 0 ? $::core : $::ring}]
+    set_input_delay {*}$ref -min [expr {-$extra}] $port
+  }
+}
+
 # With a scan margin, hold is repaired in two passes. A scan hop stitched by
 # leaf launches and captures on one leaf, so the SI pins take the smaller
-# margin and are left out of the first pass.
+# margin and are left out of the first pass. Paths from the scan input
+# ports carry scan_port_hold_extra on top in both passes.
 proc repair_hold {args} {
-  global hold_margin scan_hold_margin
+  global hold_margin scan_hold_margin scan_port_hold_extra
   if {$scan_hold_margin eq ""} {
     repair_timing -hold -hold_margin $hold_margin {*}$args
     return
   }
+  set_scan_port_min_delay $scan_port_hold_extra
   set scan_pins [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_pins
   repair_timing -hold -hold_margin $hold_margin {*}$args
   unset_path_exceptions -hold -to $scan_pins
   repair_timing -hold -hold_margin $scan_hold_margin {*}$args
+  set_scan_port_min_delay 0
 }
 
 # ---------------------------------------------------------------------------
