@@ -48,9 +48,11 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 25     top, sixth run, far sinks         clock tree       +12.9      0            +8.7       -         -      71,722       -
 26     top, sixth run, far sinks         global route     +9.5       0            +14.7      0         -      71,855       -
 27     top, sixth run, far sinks         GDS              +5.1       0            -0.4       0         0 (1)  -            -
+28     top, seventh run, port margin     clock tree       +12.9      0            +8.7       -         -      71,723       -
+29     top, seventh run, port margin     global route     +10.6      0            +15.0      0         -      71,859       -
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7 are the tile's and 8 to 27 the top's. Runs 12 to 14 are the
+Runs 1 to 7 are the tile's and 8 to 29 the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
 routed tile's views. Runs 15 to 17 are the third, placed again from the
 floorplan with the routed tile's abstract and with the scan chains
@@ -74,6 +76,9 @@ of leaf nets moved to copies of their leaf buffer and larger margins in
 the global-route repair (section 4.21), at ``THREADS=12``. Run 27's
 slack figures are the finish stage's, and its DRC figure (1) the detailed
 router's count.
+Runs 28 and 29 are the seventh, built again from synthesis on a slower
+machine with 15 ps more hold margin on the paths from the scan input
+ports during repair (section 4.22), at ``THREADS=14``.
 
 Run 21's slack figures are the sign-off command's (its TNS also the
 finish stage's, which equals it), and its DRC figure the deck's count of
