@@ -130,16 +130,39 @@ foreach inst [$block getInsts] {
 }
 report_corner_slack $report routed
 
+# Whether an instance is off the clock tree, which the ECO leaves alone.
+# A flip-flop counts as off it: its clock input is a sink of the tree, and
+# a swap changes that pin's load by a fraction of a femtofarad, which the
+# analysis session times with the rest. In the seventh run the last setup
+# misses at SS ran through all-SLVT logic from an LVT flip-flop, so that
+# its clock-to-output was the one stage left to swap (top back-end record,
+# section 4.22). Clock buffers, clock gates (their GCLK output is on the
+# tree) and the tiles stay out.
+set eco_register_masters {SDFH* DFFH* DFFL* SDFL*}
+proc off_clock_tree {inst} {
+  global eco_register_masters
+  set master [[$inst getMaster] getName]
+  set register 0
+  foreach pattern $eco_register_masters {
+    if {[string match $pattern $master]} { set register 1 }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
+    if {!$register || [[$iterm getMTerm] getName] ne "CLK" || ![$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The SLVT twin of an instance's master, or NULL where there is none or
-# where the instance is on the clock tree, which the ECO leaves alone
+# where the instance is on the clock tree
 proc fast_master {inst} {
   global slow_suffix fast_suffix
   set name [[$inst getMaster] getName]
   if {![string match *$slow_suffix $name]} { return NULL }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return NULL }
-  }
+  if {![off_clock_tree $inst]} { return NULL }
   return [[ord::get_db] findMaster [string map [list $slow_suffix $fast_suffix] $name]]
 }
 
@@ -172,10 +195,7 @@ proc slow_master {inst} {
   global slow_suffix fast_suffix
   set name [[$inst getMaster] getName]
   if {![string match *$fast_suffix $name]} { return NULL }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return NULL }
-  }
+  if {![off_clock_tree $inst]} { return NULL }
   return [[ord::get_db] findMaster [string map [list $fast_suffix $slow_suffix] $name]]
 }
 
