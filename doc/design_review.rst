@@ -154,8 +154,8 @@ hand estimates, and nothing was run for them.
 Each finding's run is listed below with its outcome on the current design.
 Bench runs are those of the sign-off command's ``bench`` check, which passed
 all ten runs (14 of 14 items) on the RTL of the freeze. Layout figures are
-from the top's second back-end run (see the run table), routed and
-extracted unless an estimate is named.
+from the top back-end run that each row names (see the run table), routed
+and extracted unless an estimate is named.
 
 .. list-table:: Results of the review runs
    :header-rows: 1
@@ -187,12 +187,12 @@ extracted unless an estimate is named.
    * - R5
      - Clock report of the routed top and the sign-off ``clocks`` check
      - pass (port skew)
-     - Fifth run (run 24): the sign-off run's port-skew item passes after
-       the tree's crowded branches were split and its early leaves
-       delayed; the fourth run (run 21) had missed by 18.1 ps, 105 of 259
-       port registers outside the 44.55 ps window at SS. The ``clocks``
-       check stays open on one clock pin's slew at TT (65.956 ps against
-       60 ps), which is not this finding's.
+     - Seventh run (run 30): the whole sign-off run's ``clocks`` check
+       passes all 24 of its items, port skew and clock-pin slew included,
+       after the tree's crowded branches were split, its early leaves
+       delayed and its far sinks moved to copies of their leaf buffers.
+       The fourth run (run 21) had missed the port skew by 18.1 ps, 105 of
+       259 port registers outside the 44.55 ps window at SS.
    * - R6
      - Placed timing of the merge, ``FIGURE latency_cycles``
      - pass
@@ -204,12 +204,12 @@ extracted unless an estimate is named.
    * - R8
      - Per-tile clock latency report
      - pass
-     - Fifth run (run 24), routed and extracted: every tile's registers at
-       most 566.8 ps and the top's at most 557.8 ps at SS against 590 ps,
-       and a spread of 64.1 ps over the hierarchy at SS (51.7 at TT, 58.2
-       at FF) against 100 ps; the fourth run read 132.5 ps. The stock tree,
-       with its branches split and early leaves delayed, stands in for the
-       planned H-tree.
+     - Seventh run (run 30), routed and extracted: every tile's registers
+       at most 569.1 ps and the top's at most 572.9 ps at SS against
+       590 ps, and a spread of 82.8 ps over the hierarchy at SS (59.7 at
+       TT, 55.1 at FF) against 100 ps; the fourth run read 132.5 ps. The
+       stock tree, with its branches split, early leaves delayed and far
+       sinks moved, stands in for the planned H-tree.
    * - R9
      - Flat timing at FF, hold buffers per tile
      - pass across the pins; hold misses inside the top
