@@ -49,10 +49,11 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 26     top, sixth run, far sinks         global route     +9.5       0            +14.7      0         -      71,855       -
 27     top, sixth run, far sinks         GDS              +5.1       0            -0.4       0         0 (1)  -            -
 28     top, seventh run, port margin     clock tree       +12.9      0            +8.7       -         -      71,723       -
-29     top, seventh run, port margin     global route     +10.6      0            +15.0      0         -      71,859       -
+29     top, seventh run, port margin     global route     +10.6      0            +15.0      0         -      71,859       60,754
+30     top, seventh run, port margin     GDS              +5.5       0            +1.4       0         0      71,859       60,754
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7 are the tile's and 8 to 29 the top's. Runs 12 to 14 are the
+Runs 1 to 7 are the tile's and 8 to 30 the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
 routed tile's views. Runs 15 to 17 are the third, placed again from the
 floorplan with the routed tile's abstract and with the scan chains
@@ -76,9 +77,12 @@ of leaf nets moved to copies of their leaf buffer and larger margins in
 the global-route repair (section 4.21), at ``THREADS=12``. Run 27's
 slack figures are the finish stage's, and its DRC figure (1) the detailed
 router's count.
-Runs 28 and 29 are the seventh, built again from synthesis on a slower
+Runs 28 to 30 are the seventh, built again from synthesis on a slower
 machine with 15 ps more hold margin on the paths from the scan input
-ports during repair (section 4.22), at ``THREADS=14``.
+ports during repair, and with flip-flops among the ECO's swaps (section
+4.22), at ``THREADS=14``. Run 30's slack figures are the sign-off
+command's (+5.467 and +1.374 ps, ``--record``, ``runs/signoff.csv``),
+and its DRC figure the sign-off ``drc`` check's verdict (passed).
 
 Run 21's slack figures are the sign-off command's (its TNS also the
 finish stage's, which equals it), and its DRC figure the deck's count of
@@ -108,12 +112,18 @@ Record                                  Contents
 ``top_backend.rst``                     top clock tree, routing and finish
 ``function_checks.rst``                 testbench, coverage and mutant runs
 ``ttag_top_clock_latency.txt``          per-tile clock latency and hierarchy spread
-                                        of the routed top (run 27; the spread check
-                                        passes, copied by hand)
-``ttag_top_boundary_hold.txt``          hold buffers at each tile's pins (run 27)
+                                        of the routed top (run 30, ``make
+                                        top-latency``)
+``ttag_top_boundary_hold.txt``          hold buffers at each tile's pins (run 30)
 ``ttag_handoff_manifest.txt``           hand-off files with sizes and SHA-256 sums
-                                        (run 21)
-``ttag_top_signoff_run21.txt``          verdict lines of the top's whole sign-off run
+                                        (run 30, ``make handoff``)
+``ttag_top_flat_timing_run30.txt``      flat timing of run 30 through the eight
+                                        tiles, both corners (``make flat-timing``
+                                        summaries, copied by hand)
+``ttag_top_signoff_run30.txt``          verdict lines of the seventh run's whole
+                                        sign-off run
+``ttag_top_signoff_run27.txt``          verdict lines of the sixth run's
+``ttag_top_signoff_run21.txt``          verdict lines of the fourth run's
 ``ttag_top_leaf_arrivals_run21.txt``    clock arrivals of run 21's top registers,
                                         tree-stage estimates against the routed
                                         extraction, tree by tree

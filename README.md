@@ -15,63 +15,62 @@ ring.
 
 ## Status
 
-The design is **not signed off**. The tile (`ttag_tile`) is signed off:
-its whole sign-off run ends with SIGNOFF PASS (26 checks passed, 8 not
-applicable), last run with `signoff` 1.6d at `b1e52ac`; built again from
-synthesis in the sixth run's session, it reproduced its figures (+93.3 ps
-setup at SS, +16.9 ps hold at FF), and its whole sign-off run on that
-build (`build/so_tile`, without `--record`) reads
-`SIGNOFF PASS ttag_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults`. The top (`ttag_top`) was last built
-from synthesis to GDS by `make top-backend THREADS=12` in its sixth
-back-end run (runs 25 to 27, flow at `d4a97dc`) and judged by a whole
-sign-off run in the func, ring and shift modes, with `--record`
-(`build/so_top_r27`, `-j 13`). Its verdicts:
+Both levels are **signed off**: each one's whole sign-off run ends with
+SIGNOFF PASS. The tile (`ttag_tile`) was first signed off at `b1e52ac`
+(26 checks passed, 8 not applicable); built again from synthesis in the
+seventh run's session at `-threads 8`, it reproduced its figures (+93.3
+ps setup at SS, +16.9 ps hold at FF), and its whole sign-off run with
+`--record` on that build (`make tile-signoff THREADS=6
+SIGNOFF_ARGS=--record`, `build/so_tile`) reads
+`SIGNOFF PASS ttag_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record`,
+with the same 18 figures as before in `runs/signoff.csv`.
 
-- `slack` open: setup passes at SS; hold at FF misses by 0.092 ps on 1
-  of 17,060 endpoints in each mode, the scan hop from the input port
-  `scan_in[0]` into `u_readout/u_hold_fifo/g_entry[2].entry_bits[135]/SI`
-  (in `signoff/pending`).
-- `clocks` passes all 24 of its design items, port skew and clock-pin
-  slew included.
-- passed: lock, size, placement, design, structure, bench, grid,
-  coverage, equiv, crossings, gatesim, parasitics, electrical, corners,
-  macros, rtl, lvs, exceptions, constrained, sdc, mutants, routing, drc
-  and goals; not applicable: rebuilt, frozen, antenna, faults, record.
-- `power`, `ir` and `levels` ended in error: they read the tile's
-  sign-off report (`build/so_tile/report.json`), and the tile's sign-off
-  run had not been made again in the new build folder. Run again with
-  `--only power,ir,levels --out build/so_top_r27b` after the tile's
-  sign-off run, all three passed (lines appended to
-  `runs/ttag_top_signoff_run27.txt`).
+The top (`ttag_top`) was built again from synthesis to GDS in its
+seventh back-end run (runs 28 to 30, `make top-backend THREADS=14`, flow
+at `daa9928`) and judged by one whole sign-off run in the func, ring and
+shift modes, with `--record` (`signoff run signoff/ttag_top.toml -j 13
+--record --out build/so_top_r30`, 50 min). Its verdict line
+(`runs/ttag_top_signoff_run30.txt`):
 
-The verdict line (`runs/ttag_top_signoff_run27.txt`) reads:
+    SIGNOFF PASS ttag_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-    SIGNOFF FAIL ttag_top (not signed off): 24 passed; failed: power, ir, clocks, levels; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+Every check passed: lock, size, placement, design, bench, structure,
+coverage, grid, crossings, equiv, macros, gatesim, parasitics,
+electrical, corners, slack (setup +5.467 ps at SS, hold +1.374 ps at FF,
+every endpoint in each mode), power (168.1 mW), rtl, lvs, mutants,
+exceptions, clocks (24 of 24 items, port skew and clock-pin slew
+included), constrained, sdc, ir (1.41%, 9.9 mV), routing, drc and levels,
+and goals. The drc check ran the deck on 224 of the die's 1,120 windows,
+and 375,556 markers in 18 rules that stock blocks break too are not
+judged by the command. The figures are recorded in `runs/signoff.csv`.
 
-where `clocks` failed only on its pending row, which the run reported as
-no longer needed and which is now removed.
+The seventh run's two changes (top back-end record, section 4.22):
+paths from the scan input ports take 15 ps more hold margin during
+repair, which cleared the sixth run's one hold miss (`scan_in[0]` into
+an SI pin, -0.092 ps); and the ECO stage may swap flip-flops between LVT
+and SLVT, which cleared three setup misses of -0.8 ps at SS whose every
+other stage was SLVT already. The finish stage reads +5.5 ps setup at SS
+and +1.4 ps hold at FF. The clock spread through the hierarchy is
+82.8 ps at SS against 100 ps, every tile's registers at most 569.1 ps
+and the top's at most 572.9 ps against 590 ps
+(`runs/ttag_top_clock_latency.txt`, `make top-latency`). The scan shift
+through the top's 18 chains passed on the seventh run's final netlists
+(`make check-scan-top`, 0 mismatches). Flat timing through the eight tiles' netlists and parasitics
+(`make flat-timing`, `runs/ttag_top_flat_timing_run30.txt`) passes in
+every mode at both corners: +5.5 ps setup at SS and +1.4 ps hold at FF,
+the worst path across a tile pin +190.0 ps setup at SS and +3.3 ps hold
+at FF. The hand-off views were written from this layout (`make handoff`,
+`runs/ttag_handoff_manifest.txt`).
 
-The sixth run's changes (top back-end record, section 4.21) are far
-sinks of a leaf net moved to a copy of its leaf buffer, which cleared
-the fifth run's clock-pin slew at TT, and larger setup and scan-hold
-margins in the repair on global-route parasitics, which took the finish
-stage from -6.0 to +5.1 ps setup at SS and from -1.9 to -0.4 ps hold at
-FF. The clock spread through the hierarchy is 77.1 ps at SS against
-100 ps (`runs/ttag_top_clock_latency.txt`). The fifth run's whole
-verdict was lost with its log; the fourth run's
-(`runs/ttag_top_signoff_run21.txt`) was:
-
-    SIGNOFF OPEN ttag_top (not signed off): 27 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
-
-Flat timing through the eight tiles' netlists and parasitics was last
-run on the fourth run's layout (`make flat-timing`), and the hand-off
-views (`make handoff`, `runs/ttag_handoff_manifest.txt`) were last
-written from it too; neither was run on the sixth run's layout. The
-scan shift through the top's 18 chains last passed on the fifth run's
-final netlists. The top's tree is the stock builder's with branches
-split, far sinks moved, leaves delayed and tiles centred; the plan's
-H-tree on M6 and M7 with a double-width rule was not built, and
-`make signoff` has not been run end to end from a clean checkout.
+Not done: `make signoff` has not been run end to end in one invocation
+(the seventh run's session ran its steps one by one:
+`make tile-final tile-views-final`, `make tile-signoff`,
+`make top-backend`, the top's sign-off run, `make checks checks-bad`,
+`make top-latency top-image`, `make check-scan-top`, `make flat-timing`
+and `make handoff`); and the top's tree is the stock builder's with
+branches split, far sinks moved, leaves delayed and tiles centred, not
+the plan's H-tree on M6 and M7 with a double-width rule. The cell count
+(276,419 as placed against about 210,000) stays in `signoff/pending`.
 
 The table below gives the targets of the specification against the
 measured figures, with the run and commit behind each. Slack is at SS
@@ -80,23 +79,23 @@ measured figures, with the run and commit behind each. Slack is at SS
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 891 ps | tile routed: setup +93.3 ps (SS), hold +16.9 ps (FF), extracted | tile sign-off run, `b1e52ac` |
-| | | top routed (run 27): setup met at SS (+5.1 ps at the finish stage), hold -0.092 ps (FF, 1 of 17,060 endpoints), open | top sign-off run `build/so_top_r27`, flow `d4a97dc` |
-| | | flat through the eight tiles on the routed top (run 21): -15.6 ps setup (SS, 45 endpoints, TNS -370 ps), -25.0 ps hold (FF, 34 endpoints, TNS -197 ps), as the sign-off run reads through the views; no path across a tile pin misses (worst +121.1 ps setup at SS, +0.4 ps hold at FF), open | `make flat-timing`, `46e918d` |
+| | | top routed (run 30): setup +5.467 ps (SS), hold +1.374 ps (FF), every endpoint in each mode | top sign-off run `build/so_top_r30`, flow `daa9928` |
+| | | flat through the eight tiles on the routed top (run 30): +5.5 ps setup (SS), +1.4 ps hold (FF), in func, ring and shift; worst path across a tile pin +190.0 ps setup at SS, +3.3 ps hold at FF | `make flat-timing`, `runs/ttag_top_flat_timing_run30.txt`, `daa9928` |
 | Throughput | 28 cycles per crossing | 28 | bench `test=workload`, `b1e52ac` |
 | Triplets scored | 220 per crossing | 220 | bench `test=workload`, `b1e52ac` |
 | Latency | at most 64 cycles, constant | 62 in every crossing | bench `test=workload`, `b1e52ac` |
-| Size | about 210,000 cells as placed | 8 x 28,087 (placed tile) + 51,723 (placed top) = 276,419 (open); the routed top of run 21 holds 60,391 with its tree and hold buffers | synthesis and placement records, `6d608ee`; top sign-off run `build/so_top_r19` |
+| Size | about 210,000 cells as placed | 8 x 28,087 (placed tile) + 51,723 (placed top) = 276,419 (open); the routed top of run 30 holds 60,754 with its tree and hold buffers | synthesis and placement records, `6d608ee`; `scripts/vt_share.py` on run 30 |
 | Die | outline of the placed top | 552.2 x 192.46 um = 106,276 um2 | top floorplan, `6d608ee` |
 | Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | tile placement, `c1fa27a` |
-| SLVT share | at most 35% per partition | tile 14.9% (routed); top 22.5% of 60,391 cells, utilization 69.0% (run 21, after the ECO stage) | `scripts/vt_share.py`, `c4f70a0`; run 21 `46e918d` |
-| Clock insertion | at most 590 ps | every tile's registers at most 568.1 ps and the top's at most 560.9 ps at SS, routed and extracted (run 27) | `make top-latency`, `runs/ttag_top_clock_latency.txt`, flow `d4a97dc` |
-| Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 77.1 ps over every register of the hierarchy at SS, 51.2 ps at TT, 48.5 ps at FF (run 27, passes); sign-off `clocks` passes, port skew and clock-pin slew included | same; top sign-off run `build/so_top_r27` |
-| Power | (no limit) | tile 15.34 mW over the workload's crossings; top 167.9 mW over the same window (run 24; run 21: 168.0 mW, 153.7 mW of it in the macros, each tile at its own run's figure) | tile sign-off run `b1e52ac`; top `build/so_top_r24` |
-| Static IR drop | tile 1%, top 2% | tile 0.22%; top 1.42% (9.9 mV) with the bumps as sources, `ir` passed | tile sign-off run; top `build/so_top_r19`, `46e918d` |
-| Routing | no overflow, no DRC | tile DRC and LVS clean; top run 27: no overflow, detailed route 0 router violations, `drc`, `lvs` and `routing` passed (the deck on 224 of 1,120 windows; 374,821 markers in 18 rules that stock blocks break too are not judged by the command) | top `build/so_top_r27`, flow `d4a97dc` |
+| SLVT share | at most 35% per partition | tile 14.9% of 32,658 cells (routed); top 22.2% of 60,754 cells, utilization 69.0% (run 30, after the ECO stage) | `scripts/vt_share.py` on both final databases, `daa9928` |
+| Clock insertion | at most 590 ps | every tile's registers at most 569.1 ps and the top's at most 572.9 ps at SS, routed and extracted (run 30) | `make top-latency`, `runs/ttag_top_clock_latency.txt`, flow `daa9928` |
+| Clock skew | at most 100 ps through the hierarchy | tile 41.6 ps; 82.8 ps over every register of the hierarchy at SS, 59.7 ps at TT, 55.1 ps at FF (run 30, passes); sign-off `clocks` passes, port skew and clock-pin slew included | same; top sign-off run `build/so_top_r30` |
+| Power | (no limit) | tile 15.34 mW over the workload's crossings; top 168.1 mW over the same window (run 30), each tile at its own run's figure | tile sign-off run; top `build/so_top_r30` |
+| Static IR drop | tile 1%, top 2% | tile 0.22%; top 1.41% (9.9 mV) with the bumps as sources, `ir` passed (run 30) | tile sign-off run; top `build/so_top_r30` |
+| Routing | no overflow, no DRC | tile DRC and LVS clean; top run 30: no overflow, detailed route 0 router violations, `drc`, `lvs` and `routing` passed (the deck on 224 of 1,120 windows; 375,556 markers in 18 rules that stock blocks break too are not judged by the command) | top `build/so_top_r30`, flow `daa9928` |
 | Coverage | 90% lines and branches | 100% and 100% | tile sign-off run, `b1e52ac` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/ttag_tile.toml --record`, `b1e52ac` |
-| Scan shift | every chain | tile: 2,412 and 1,513 flops; top: 18 chains (7,740, 28, then 2,412 and 1,513 per tile), 0 mismatches on the final netlists (run 21) | `check-scan-tile`, `c51b30d`; `check-scan-top`, `46e918d` |
+| Sign-off | SIGNOFF PASS | tile: SIGNOFF PASS; top: SIGNOFF PASS (run 30) | `signoff run signoff/ttag_tile.toml --record` (`b1e52ac`, again in the seventh run's session); `signoff run signoff/ttag_top.toml --record`, `build/so_top_r30` |
+| Scan shift | every chain | tile: 2,412 and 1,513 flops; top: 18 chains (7,740, 28, then 2,412 and 1,513 per tile), 0 mismatches on the final netlists (run 30) | `check-scan-tile`; `check-scan-top`, `daa9928` |
 | Four-state reset | no unknown control output | RTL and placed tile: none unknown | `scripts/reset_xcheck.py`, `02a043e` |
 | Mutants | 85% of 30, 14 of 20 in control | 26 of 30, 18 of 20 (top draw) | top sign-off run, `c51b30d` |
 
@@ -105,8 +104,8 @@ The tile's power is taken over the workload run's crossings and readout
 mostly the ring load with the core clock stopped. Over the whole run the
 tile read 0.58 mW.
 
-The hand-off views of both levels (`make handoff`) are listed with their
-sizes and SHA-256 sums in `runs/ttag_handoff_manifest.txt`. The top's
+The hand-off views of both levels (`make handoff`, run 30) are listed with
+their sizes and SHA-256 sums in `runs/ttag_handoff_manifest.txt`. The top's
 netlist leaves out taps, fill and decap. The tile's netlist still holds
 them, because the tile was finished before that change.
 
@@ -166,6 +165,7 @@ check (which must also reject a bad settings file).
 | `make flat-timing`, `make flat-timing-bad` | flat timing through the eight tiles at SS and FF, and its bad input |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs, the project's checks and the hand-off |
+| `SIGNOFF_ARGS=--record` | passed on to both sign-off targets, so that they write `runs/signoff.csv` |
 
 The project's own checks are described in `doc/checks.rst`. The sign-off
 command judges everything else, and no project script repeats its checks.
