@@ -67,11 +67,27 @@ if {$top_clock_htree} {
 # +10.0 ps, as the repair left it, to -20.8 ps. Both passes take the
 # global-route margins of settings.tcl, against the shift that the detailed
 # route brings.
+#
+# With the H-tree, two misses of the ninth run's sign-off and flat timing
+# (top back-end record, section 4.25) set two margins here. Its one slew
+# miss, 337.4 ps against 320 ps on the routed top, read 260.6 ps on
+# global-route parasitics, under the 10% slew margin; 30% takes in such a
+# net. And its port path ro_ready -> u_readout/ro_data[42] lost 10.4 ps in
+# flat timing to the other reference of the port budgets, against which
+# the setup repair takes port_setup_extra (settings.tcl). The stock tree's
+# run met both with the smaller margins, which it keeps.
+set groute_slew_margin 10
+if {$top_clock_htree} {
+  set groute_slew_margin 30
+  set port_setup_extra   15
+}
 if {$scan_hold_margin ne ""} { set scan_hold_margin $groute_scan_hold_margin }
 foreach pass {1 2} {
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $groute_slew_margin -cap_margin 10
+  if {$port_setup_extra} { set_core_port_max_extra $port_setup_extra }
   repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap -repair_tns 100
+  if {$port_setup_extra} { set_core_port_max_extra 0 }
   repair_hold -max_buffer_percent 10
   global_connect
   detailed_placement

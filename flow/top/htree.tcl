@@ -10,8 +10,9 @@
 # moves to the tap of its column: the two tiles' clk pins, the spine
 # registers and the clock gates. Sinks west of the first column, in the
 # SRAM strip, get a fifth tap on the first branch. The tree builder then builds
-# the tree below each tap. The trunk and H-tree nets carry a rule of double
-# width and double spacing on M6 and M7.
+# the tree below each tap. The plan's rule for the trunk and H-tree nets is
+# double width and double spacing on M6 and M7; they carry triple width and
+# double spacing, for the reason below.
 #
 # The router takes one layer range for every net of the tree above its
 # leaves and none for a single net, since it types each net of the timer's
@@ -25,8 +26,10 @@
 # layers (scripts/htree_layers.py). So routed in the ninth run, the
 # registers met the limits, but the sign-off run failed drc on the double
 # width, which the deck forbids on M6 and M7 where a wire turns (M6.W.3,
-# M7.W.3), and electrical on one slew (section 4.25). The stage therefore
-# uses this file only if TOP_CLOCK_HTREE=1.
+# M7.W.3), and electrical on one slew (section 4.25). The rule is now of
+# triple width (96 nm, an odd multiple of the minimum) and double spacing;
+# the global-route stage takes a larger slew margin and a port setup margin
+# with the H-tree. The stage uses this file only if TOP_CLOCK_HTREE=1.
 
 # ---------------------------------------------------------------------------
 # Settings
@@ -35,7 +38,7 @@
 set htree_buffer   BUFx16f_ASAP7_75t_L
 # Longest wire between two repeaters of the trunk, in um
 set htree_repeat   150.0
-set htree_ndr      htree_2w2s
+set htree_ndr      htree_3w2s
 
 # TOP_CLOCK_HTREE=1 builds the trunk and H-tree; 0 leaves the whole tree to
 # the tree builder, as in the seventh run, whose layout is signed off
@@ -190,8 +193,10 @@ proc build_htree {} {
       [htree_um $x] [htree_um $y] [llength [lindex $groups $column]]]
   }
 
-  # The trunk and H-tree nets under the double rule
-  create_ndr -name $htree_ndr -width {M6:M7 *2} -spacing {M6:M7 *2}
+  # The trunk and H-tree nets under the rule: triple width, since the deck
+# forbids an even multiple of the minimum width on M6 and M7, and double
+# spacing
+  create_ndr -name $htree_ndr -width {M6:M7 *3} -spacing {M6:M7 *2}
   set trunk 0
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]

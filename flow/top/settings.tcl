@@ -207,6 +207,42 @@ proc repair_hold {args} {
   set_scan_port_min_delay 0
 }
 
+# Extra setup margin, in ps, on the paths of the core clock's port budgets,
+# for the global-route repair only. The budgets count from the register at
+# the mean clock arrival (ttag_top.ports.sdc). The flow and sign-off see the
+# tiles as timing views and take that mean over the top's registers; flat
+# timing sees the tiles' registers too. In the ninth run its reference lay
+# 10.4 ps later at SS, and ro_ready -> u_readout/ro_data[42] passed sign-off
+# by 8.4 ps but missed flat timing by 2.0 ps (top back-end record, section
+# 4.25). During the setup repair every maximum budget on clk is raised by
+# this much, and set back afterwards. The stock tree's run met both with 0,
+# so only the H-tree sets it (global_route.tcl).
+set port_setup_extra 0
+
+# Applies each maximum input and output budget on clk of ttag_top.ports.sdc
+# again, raised by extra ps; 0 gives the budgets as written
+proc set_core_port_max_extra {extra} {
+  if {![info exists ::core] || [lindex $::core 1] ne "clk"} {
+    error "set_core_port_max_extra: the port budgets' reference for clk (::core) is not defined"
+  }
+  set file constraints/ttag_top.ports.sdc
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}\$core\s+-max\s+([0-9.]+)\s+(\[get_ports [^]]+\])\s*$} \
+           $line -> command value ports]} {
+      uplevel #0 "$command {*}\$::core -max [expr {$value + $extra}] $ports"
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "set_core_port_max_extra: no maximum budget on clk in $file"
+  }
+  return $count
+}
+
 # ---------------------------------------------------------------------------
 # Finish
 # ---------------------------------------------------------------------------
