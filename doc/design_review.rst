@@ -187,10 +187,11 @@ and extracted unless an estimate is named.
    * - R5
      - Clock report of the routed top and the sign-off ``clocks`` check
      - pass (port skew)
-     - Seventh run (run 30): the whole sign-off run's ``clocks`` check
-       passes all 24 of its items, port skew and clock-pin slew included,
-       after the tree's crowded branches were split, its early leaves
-       delayed and its far sinks moved to copies of their leaf buffers.
+     - Tenth run (run 37, H-tree) and seventh run (run 30, stock tree):
+       each whole sign-off run's ``clocks`` check passes all 24 of its
+       items, port skew and clock-pin slew included; in the seventh, after
+       the tree's crowded branches were split, its early leaves delayed
+       and its far sinks moved to copies of their leaf buffers.
        The fourth run (run 21) had missed the port skew by 18.1 ps, 105 of
        259 port registers outside the 44.55 ps window at SS.
    * - R6
@@ -204,31 +205,29 @@ and extracted unless an estimate is named.
    * - R8
      - Per-tile clock latency report
      - pass
-     - Seventh run (run 30), routed and extracted: every tile's registers
-       at most 569.1 ps and the top's at most 572.9 ps at SS against
-       590 ps, and a spread of 82.8 ps over the hierarchy at SS (59.7 at
-       TT, 55.1 at FF) against 100 ps; the fourth run read 132.5 ps. The
-       stock tree, with its branches split, early leaves delayed and far
-       sinks moved, stands in for the planned H-tree. The H-tree itself,
-       built as an option in the eighth run, was routed on M4 and M5 and
-       put the top's registers at 621.6 to 692.9 ps at SS on global-route
-       parasitics (top back-end record, section 4.23). With its trunk
-       lifted to M6 and M7, the ninth run (run 34) reads at most 556.9 ps
-       at the tiles' registers and 556.3 ps at the top's, and a spread of
-       80.1 ps at SS, routed and extracted; its sign-off run
-       passed clocks but failed drc, since the deck forbids twice the
-       minimum width on M6 and M7 where the trunk turns (M6.W.3, M7.W.3),
-       and electrical on one slew, so the stock tree stays (section 4.25).
+     - Tenth run (run 37), the plan's trunk and H-tree on M6 and M7,
+       routed and extracted: every tile's registers at most 558.9 ps and
+       the top's at most 555.7 ps at SS against 590 ps, and a spread of
+       66.5 ps over the hierarchy at SS (44.9 at TT, 46.7 at FF) against
+       100 ps; its whole sign-off run reads SIGNOFF PASS (top back-end
+       record, section 4.26). The rule is triple width, not the plan's
+       double width: the deck forbids twice the minimum width on M6 and
+       M7 where a wire ends or turns (M6.W.3, M7.W.3), which failed the
+       ninth run's sign-off (section 4.25). The eighth run, with the
+       trunk routed on M4 and M5, put the top's registers at 621.6 to
+       692.9 ps on global-route parasitics (section 4.23). The seventh
+       run's stock tree (run 30, still built with ``TOP_CLOCK_HTREE=0``)
+       read 569.1, 572.9 and 82.8 ps.
    * - R9
      - Flat timing at FF, hold buffers per tile
      - pass
-     - Seventh run (run 30): flat timing of the routed and extracted top
-       through all eight tiles holds at FF in every mode, +1.4 ps at
-       worst, as the sign-off run reads through the views (+1.374 ps);
-       the worst path across a tile's pin holds by 3.3 ps (``u_tile1``'s
-       candidate output into the merge). The top put 124 of its 2,081
-       hold buffers at the tiles' pins (top back-end record, section
-       4.22).
+     - Tenth run (run 37): flat timing of the routed and extracted top
+       through all eight tiles holds at FF in every mode, +8.8 ps at
+       worst, as the sign-off run reads through the views (+8.750 ps);
+       the worst path across a tile's pin holds by 15.1 ps (``u_tile0``'s
+       candidate output into the merge). The top put 5 of its 1,998 hold
+       buffers at the tiles' pins (top back-end record, section 4.26).
+       The seventh run read +1.4 ps, 3.3 ps and 124 of 2,081.
    * - S1
      - ``test=readout`` on the ``gaps`` case
      - pass

@@ -55,9 +55,12 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 32     top, eighth run, H-tree           global route     -46.8      -1,291.7     -39.0      0         -      -            -
 33     top, ninth run, trunk lifted      global route     +9.2       0            +15.0      0         -      71,704       -
 34     top, ninth run, trunk lifted      GDS              +6.6       0            +9.3       0         0      71,704       -
+35     top, tenth run, triple width      clock tree       +11.5      0            +9.5       -         -      71,526       -
+36     top, tenth run, triple width      global route     +10.3      0            +13.9      0         -      71,847       -
+37     top, tenth run, triple width      GDS              +5.0       0            +8.8       0         0      71,847       60,300
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7 are the tile's and 8 to 34 the top's. Runs 12 to 14 are the
+Runs 1 to 7 are the tile's and 8 to 37 the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
 routed tile's views. Runs 15 to 17 are the third, placed again from the
 floorplan with the routed tile's abstract and with the scan chains
@@ -102,7 +105,18 @@ stage's, and run 34's DRC figure the detailed router's count.
 Its whole sign-off run (``build/so_top_r34``,
 ``runs/ttag_top_signoff_run34.txt``) reads SIGNOFF FAIL ttag_top: 27
 passed, failed drc (the double width on M6 and M7, rules M6.W.3 and
-M7.W.3) and electrical (one slew at SS). The option stays off.
+M7.W.3) and electrical (one slew at SS).
+Runs 35 to 37 are the tenth, the H-tree built again from the seventh
+run's legal placement at triple width on M6 and M7, with a 30% slew
+margin and a 15 ps setup margin on the core clock's port budgets in the
+global-route repair (section 4.26), at ``THREADS=14``. Run 37's slack
+figures are the finish stage's, its DRC figure the sign-off ``drc``
+check's verdict (passed) and its cell count ``scripts/vt_share.py``'s.
+Its whole sign-off run (``build/so_top_r37``,
+``runs/ttag_top_signoff_run37.txt``) reads SIGNOFF PASS ttag_top: 29
+passed, with +5.010 ps setup at SS and +8.750 ps hold at FF
+(``--record``, ``runs/signoff.csv``). Its layout is the signed-off top,
+and the H-tree the tree stage's default.
 
 Run 21's slack figures are the sign-off command's (its TNS also the
 finish stage's, which equals it), and its DRC figure the deck's count of
@@ -132,18 +146,25 @@ Record                                  Contents
 ``top_backend.rst``                     top clock tree, routing and finish
 ``function_checks.rst``                 testbench, coverage and mutant runs
 ``ttag_top_clock_latency.txt``          per-tile clock latency and hierarchy spread
-                                        of the routed top (run 30, ``make
+                                        of the routed top (run 37, ``make
                                         top-latency``)
-``ttag_top_boundary_hold.txt``          hold buffers at each tile's pins (run 30)
-``ttag_top_htree_trial.txt``            tool lines of the H-tree trials (runs 31 to
-                                        34) and the layers of their trunk nets
+``ttag_top_boundary_hold.txt``          hold buffers at each tile's pins (run 37)
+``ttag_top_htree_trial.txt``            tool lines of the H-tree runs (runs 31 to
+                                        37) and the layers of their trunk nets
+``ttag_top_signoff_run37.txt``          verdict lines of the tenth run's whole
+                                        sign-off run (H-tree, SIGNOFF PASS)
+``ttag_top_flat_timing_run37.txt``      flat timing of run 37 through the eight
+                                        tiles, both corners (``make flat-timing``
+                                        summaries)
+``ttag_top_route.png``                  the routed top: cell outlines and the
+                                        H-tree's wires (run 37, ``make top-image``)
 ``ttag_top_signoff_run34.txt``          verdict lines of the ninth run's whole
                                         sign-off run (H-tree, SIGNOFF FAIL)
 ``make_signoff_run30.txt``              verdict lines of ``make signoff`` on run 30
                                         in one invocation, and of the hand-off after
                                         it
 ``ttag_handoff_manifest.txt``           hand-off files with sizes and SHA-256 sums
-                                        (run 30, ``make handoff``)
+                                        (run 37, ``make handoff``)
 ``ttag_top_flat_timing_run30.txt``      flat timing of run 30 through the eight
                                         tiles, both corners (``make flat-timing``
                                         summaries, copied by hand)

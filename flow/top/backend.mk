@@ -96,10 +96,12 @@ top-latency-bad:
 	  echo "tile_clock_latency passed a latency over its limit"; exit 1; fi
 	grep "FLW-0061" $(TOP_DIR)/logs/6_latency_bad2.log
 
-# Picture of the routed top, cell outlines only
+# Picture of the routed top: cell outlines, and the H-tree's routed wires
+# where the tree stage built one
 runs/ttag_top_route.png: $(TOP_DIR)/6_final.def flow/top/layout_image.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/top/layout_image.py -rd def=$< \
-	  -rd lefs="$(abspath $(TOP_LEFS))" -rd png=$@ -rd width=1200 2>&1 | tee $(TOP_DIR)/logs/6_image.log
+	  -rd lefs="$(abspath $(TOP_LEFS))" -rd png=$@ -rd width=1200 -rd clock_nets='clkbuf_htree_*' \
+	  2>&1 | tee $(TOP_DIR)/logs/6_image.log
 
 # Hold buffers that the top put at each tile's pins
 runs/ttag_top_boundary_hold.txt: $(TOP_DIR)/6_final.odb scripts/boundary_hold.py

@@ -29,7 +29,8 @@
 # M7.W.3), and electrical on one slew (section 4.25). The rule is now of
 # triple width (96 nm, an odd multiple of the minimum) and double spacing;
 # the global-route stage takes a larger slew margin and a port setup margin
-# with the H-tree. The stage uses this file only if TOP_CLOCK_HTREE=1.
+# with the H-tree. So built, the tenth run passed sign-off (section 4.26),
+# and the H-tree is the default.
 
 # ---------------------------------------------------------------------------
 # Settings
@@ -40,9 +41,10 @@ set htree_buffer   BUFx16f_ASAP7_75t_L
 set htree_repeat   150.0
 set htree_ndr      htree_3w2s
 
-# TOP_CLOCK_HTREE=1 builds the trunk and H-tree; 0 leaves the whole tree to
-# the tree builder, as in the seventh run, whose layout is signed off
-set top_clock_htree 0
+# The trunk and H-tree are built by default, as in the tenth run, whose
+# layout is signed off (section 4.26); TOP_CLOCK_HTREE=0 leaves the whole
+# tree to the tree builder, as in the seventh run, also signed off
+set top_clock_htree 1
 if {[info exists ::env(TOP_CLOCK_HTREE)]} { set top_clock_htree $::env(TOP_CLOCK_HTREE) }
 
 # ---------------------------------------------------------------------------
