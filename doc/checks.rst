@@ -202,7 +202,8 @@ lists are now make variables, and the tile's hold case fails with
 8. H-Tree Layers
 ================
 
-With ``TOP_CLOCK_HTREE=1`` (the plan's trunk and H-tree, off by default),
+With the plan's trunk and H-tree (the default since the tenth run;
+``TOP_CLOCK_HTREE=0`` builds the stock tree instead),
 the top's global-route stage lifts the trunk and branch nets' global-route
 segments from M4 and M5 to M6 and M7 (``scripts/htree_segments.py``) and
 runs ``scripts/htree_layers.py --guide`` on the guides it writes; the
@@ -212,8 +213,9 @@ than 90% of its length on M6 and M7, no such net at all, or a routing
 statement that the script does not understand. It was seen to fail on the
 eighth run's guides (all six nets on M4 and M5, 0% on M6 and M7) and on
 the seventh run's routed DEF (no H-tree net), and to pass on the ninth
-run's guides (90.7 to 96.7%) and routed DEF (96.2 to 99.5%); the lines
-are in ``runs/ttag_top_htree_trial.txt``.
+run's guides (90.7 to 96.7%) and routed DEF (96.2 to 99.5%) and on the
+tenth run's guides (90.7 to 96.7%) and routed DEF (93.0 to 99.6%); the
+lines are in ``runs/ttag_top_htree_trial.txt``.
 
 ``scripts/test_htree_segments.py``, run by ``.ci/run``, gives the lift a
 trunk net as the router writes it and a signal net, and checks the
@@ -221,3 +223,11 @@ lifted output line for line, that a lifted net is kept as it is, and that
 the script fails on a net with wires on both layer pairs, on a file with
 no trunk net, on a segment it does not understand and on a net without
 its closing line.
+
+The global-route repair's port setup margin (``set_core_port_max_extra``
+in ``flow/top/settings.tcl``) is a flow step, not a check; its test,
+``scripts/port_extra_probe.tcl``, is run by hand on a top database. On
+the ninth run's global-route database it moved the worst setup slack
+from ``ro_ready`` and to ``ro_valid`` by exactly -15 ps and back, and
+refused to run without the port budgets' reference (top back-end record,
+section 4.26).
