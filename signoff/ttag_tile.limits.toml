@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 1.6:1 at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6860

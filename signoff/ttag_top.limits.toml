@@ -72,3 +72,8 @@ min = 220
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 64
+
+# Outline at RTL freeze: the placed top's die, 552.2 x 192.46 um
+[[goal]]
+figure = "die_area_um2"
+max = 106280
