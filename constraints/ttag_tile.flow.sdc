@@ -14,6 +14,7 @@ source constraints/ttag_tile.crossings.sdc
 # Scan enable
 # scan_en changes only between shift and capture, with both clocks at the
 # 10 ns shift period. Its paths to the flops of either clock are therefore
-# bounded by the tile's 40% of that period, and held to a zero minimum.
+# bounded by the tile's 40% of that period for setup. Hold is checked from
+# the port budget's minimum, as in the shift mode, so that the repair sees
+# what sign-off times.
 set_max_delay [expr {0.4 * 10000}] -from [get_ports scan_en]
-set_min_delay 0 -from [get_ports scan_en]

@@ -7,8 +7,10 @@ set clk_period      10000
 set ring_clk_period 10000
 source constraints/ttag_tile.clocks.sdc
 
-# Scan shift on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed from its input delay in the port budgets,
+# so its tree to every SE pin and clock-gate test enable is checked, setup
+# and hold, at the test clock. With the case analysis gone, this mode also
+# times capture at the test clock.
 
 source constraints/ttag_tile.driver.sdc
 source constraints/ttag_tile.ports.sdc

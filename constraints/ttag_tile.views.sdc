@@ -11,6 +11,5 @@ source constraints/ttag_tile.clocks.sdc
 source constraints/ttag_tile.ports.sdc
 source constraints/ttag_tile.crossings.sdc
 
-# Scan enable, bounded by the shift period as in placement
-set_max_delay [expr {0.4 * 10000}] -from [get_ports scan_en]
-set_min_delay 0 -from [get_ports scan_en]
+# scan_en has no exception here, so its setup and hold arcs are the
+# registers' own checks against the clock pin, as the shift mode times them

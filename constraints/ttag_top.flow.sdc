@@ -13,11 +13,8 @@ source constraints/ttag_top.driver.sdc
 source constraints/ttag_top.ports.sdc
 source constraints/ttag_top.paths.sdc
 
-# Every sign-off mode holds scan_en constant, so its own paths are never
-# timed there. The flow leaves it free only so that both the functional and
-# the shift inputs of the scan flops are timed. Its paths get a loose bound
-# rather than a false path, so that check_setup still sees every scan enable
-# pin constrained, and no hold check, which would pad the enable's tree by
-# the whole clock latency.
+# The shift mode times scan_en at the 10 ns test clock. At the functional
+# period its setup is bounded by that mode's period less the 2 ns the
+# tester keeps, and its hold is checked from the port budget's minimum as
+# in the shift mode, so that the repair sees what sign-off times.
 set_max_delay 8000 -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]

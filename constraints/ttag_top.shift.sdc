@@ -16,8 +16,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ---------------------------------------------------------------------------
 
-# Every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed from its input delay in the port budgets,
+# so its tree to every SE pin, clock-gate test enable and tile pin is
+# checked, setup and hold, at the test clock. With the case analysis gone,
+# this mode also times capture at the test clock.
 
 source constraints/ttag_top.driver.sdc
 source constraints/ttag_top.ports.sdc

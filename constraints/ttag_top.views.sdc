@@ -10,6 +10,5 @@ create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 source constraints/ttag_top.ports.sdc
 source constraints/ttag_top.paths.sdc
 
-# Scan enable, bounded by the shift period as in placement
-set_max_delay 8000 -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+# scan_en has no exception here, so its setup and hold arcs are the
+# registers' own checks against the clock pin, as the shift mode times them

@@ -30,10 +30,105 @@ ring_top        ring top segment, ring control, done flag
 reset_ctrl      reset registers and the top's four-edge reset stretch
 ==============  ===========================================================
 
-The tree count ``N_TREES`` is the sizing parameter (8 to 12). It is set from
-the first synthesis of both levels so that eight tiles and the top come
-nearest 210,000 placed cells. The count and the choice are recorded in the
-run table (``runs/README.rst``).
+The tree count ``N_TREES`` is the sizing parameter (8 to 12). It was set from
+the first synthesis of both levels to bring eight tiles and the top nearest
+the estimate of 210,000 placed cells, and it settled at 8, the lowest
+accepted value (Synthesized Cells record).
+
+1.1 Planned Size
+----------------
+
+The design is over the estimate even at eight trees, so the planned size is
+the measured one. The estimate of about 210,000 cells counted neither the
+inverter behind every scan flop nor the registers that the 891 ps period
+needs in the merge tree and the readout. The scan flop ``SDFH`` has only an
+inverted output, so every flop whose value is used true drives an inverter.
+No logic is added or removed to move the count. The sizes are listed below.
+
+=============  ============  ===================  ==============  ======
+Level          Estimate      Planned, as placed   Eleventh run    Copies
+=============  ============  ===================  ==============  ======
+ttag_tile      24,000        28,100               28,087          8
+ttag_top       18,000        51,700               51,828          1
+placed total   210,000       276,400              276,524
+=============  ============  ===================  ==============  ======
+
+The planned size was set from a placed tile of 28,087 cells and a placed top
+of 51,723 (runs 4 and 10 of the Run Table). The tile of the eleventh run's
+placement has the same count, and its top holds 105 cells more, 51,828, so
+its placed total is 276,524.
+
+The estimate was made per level and not per unit, so in the tables below only
+the totals have a planned figure. The cells of the tile in the eleventh run's
+placement (``build/ttag_tile/3_3_placed.odb``) are listed below by unit.
+Cells exclude the 948 tap cells. SLVT cells are those whose master ends in
+``_SL``.
+
+===============  ========  ======  =====  ==========  =====
+Unit             Planned   Cells   Flops  Inverters   SLVT
+                                          behind
+                                          flops
+===============  ========  ======  =====  ==========  =====
+tile's own       \-        1,204   308    270         50
+u_pair_ij        \-        3,305   212    52          898
+u_pair_ik        \-        3,308   212    52          898
+u_pair_jk        \-        3,300   212    52          898
+u_feature        \-        4,794   963    896         845
+u_bdt            \-        7,841   307    130         310
+u_key            \-        292     0      0           105
+u_best4          \-        1,015   198    196         301
+u_ring           \-        3,028   1,513  1,511       408
+total            24,000    28,087  3,925  3,159       4,713
+===============  ========  ======  =====  ==========  =====
+
+Most of the tile's excess is the 3,159 inverters behind flops. The ring
+segment accounts for 1,511 of them, because each of its 1,513 configuration
+registers drives one, and the feature stage for 896 behind its 963 flops. The
+three pair-mass units also hold 264 tie cells each, since every constant input
+that synthesis leaves gets its own tie. The ring segment also holds the
+tile's one clock gate.
+
+The cells of the top in the same run (``build/ttag_top/3_3_placed.odb``) are
+listed below by unit. The four column slices of ``u_jet_xbar`` are added up.
+Cells exclude the 10,247 tap cells, the six macros and the eight tiles, which
+are counted above.
+
+==================  ========  ======  =====  ==========  ======
+Unit                Planned   Cells   Flops  Inverters   SLVT
+                                             behind
+                                             flops
+==================  ========  ======  =====  ==========  ======
+top's own           \-        1,817   0      0           23
+u_reset_ctrl        \-        8       4      2           0
+u_ring_top          \-        139     28     19          23
+u_cfg_sync          \-        4       2      2           2
+u_jet_align         \-        331     135    23          59
+u_jet_buffer        \-        1,733   864    864         0
+u_trip_seq          \-        1,491   262    261         280
+u_jet_xbar          \-        5,985   608    602         3,150
+u_cand_merge        \-        26,274  3,474  2,661       6,126
+u_pair_select       \-        2,407   137    110         755
+u_trig_out          \-        369     63     61          133
+u_readout           \-        11,270  2,191  874         2,478
+u_tile0 to u_tile7  \-        blocks
+total               18,000    51,828  7,768  5,479       13,029
+==================  ========  ======  =====  ==========  ======
+
+The merge tree alone is larger than the top's estimate. Its 3,474 flops hold
+the eight-entry lists, registered after every two compare-exchange levels
+because two levels fill the 891 ps cycle (579 flops in each column node and
+386 in each best-eight node), and 2,661 inverters follow them. The readout's
+2,191 flops are mostly storage that came with the design review's fixes R2
+and R3, after the estimate was made. The hold FIFO holds 910 of them and the
+written flags 512. The L1A queue holds 119, the read stream 352, and the
+remaining 298 hold the record, the request, and the stages that prepare the
+record position in three cycles and a request's age in two, because neither
+fits in one. The top holds 29 clock gates, 18 of them in the merge tree.
+
+Over the placed total, 30,751 cells are inverters behind flops (3,159 in each
+tile and 5,479 in the top). The tables are printed by
+``scripts/unit_cells.py`` (``make check-units``, which reads the routed
+databases unless told otherwise).
 
 2. Clocks
 =========
@@ -123,6 +218,16 @@ top two of its own, 18 in all. Chains are stitched by placement after global
 placement. Clock gates are the ``ICG`` cell behind the ``clock_gate`` wrapper,
 with the test enable on ``scan_en``. While ``scan_en`` is high the macros are
 not enabled.
+
+``scan_en`` is timed in the shift mode at the 100 MHz test clock, setup and
+hold, at SS and FF, at both levels. It keeps its port budget there (60% of
+the period outside the tile, 300 ps outside the top, counted from the mean
+clock arrival), so its tree to every SE pin, every clock gate's test enable
+and every tile pin is checked, and capture is timed at the test clock too.
+The functional and ring modes hold it low by case analysis. The tile's
+timing views are written with ``scan_en`` free, so the top and flat timing
+see its arcs. The flow's constraints check its hold from the same budget, so
+that hold repair pads what sign-off times.
 
 6. Tile Floorplan
 =================
