@@ -9,10 +9,30 @@ SHELL       := /bin/bash
 FLOW_HOME   ?= /opt/orfs/flow
 # The flow scripts read it from the environment
 export FLOW_HOME
-THREADS     := 8
+
+# Thread counts are part of each level's layout: the placer, the tree and
+# the router give another result at another count. The tile's sign-off run
+# goes beside the top's stages, so the two counts fill the machine.
+TILE_THREADS   := 8
+TOP_THREADS    := 12
+SYNTH_THREADS  := 8
 # Extra arguments to each signoff run, e.g. SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
-OPENROAD    := /usr/bin/time -f 'Elapsed %e s, peak %M kB' openroad -exit -no_init -threads $(THREADS)
+openroad_at  = /usr/bin/time -f 'Elapsed %e s, peak %M kB' openroad -exit -no_init -threads $(1)
+
+# ===========================================================================
+# Stage signatures
+# ===========================================================================
+
+# Each stage's signature holds the content of its inputs and its upstream
+# stage's signature. A stage is redone when its signature changes, never
+# for a file's date, so a new checkout over a kept build folder redoes
+# nothing. The signatures are taken as make reads this file.
+SIGNATURES := build/signatures
+
+# signature: name, inputs, settings
+signature = $(if $(filter ok,$(shell scripts/stage_signature.sh $(SIGNATURES)/$(1).sig '$(3)' $(2))),,$(error signature of $(1): $(shell scripts/stage_signature.sh $(SIGNATURES)/$(1).sig '$(3)' $(2))))
+sig       = $(SIGNATURES)/$(1).sig
 
 # ===========================================================================
 # Synthesis
@@ -22,7 +42,7 @@ SYNTH_DIR    := build/synth
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS         := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(CURDIR)/flow/common/config.mk \
-                WORK_HOME=$(CURDIR)/$(SYNTH_DIR) NUM_CORES=$(THREADS) \
+                WORK_HOME=$(CURDIR)/$(SYNTH_DIR) NUM_CORES=$(SYNTH_THREADS) \
                 DONT_USE_CELLS='$(DONT_USE)'
 
 TILE_RTL     := rtl/ttag_pkg.sv $(wildcard rtl/lib/*.sv rtl/tile/*.sv)
@@ -30,6 +50,9 @@ TOP_RTL      := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 TILE_NETLIST := $(SYNTH_DIR)/results/asap7/ttag_tile/base/1_2_yosys.v
 TOP_NETLIST  := $(SYNTH_DIR)/results/asap7/ttag_top/base/1_2_yosys.v
 TOP_SYNTH    := $(SYNTH_DIR)/results/asap7/ttag_top/base/1_synth.v
+
+$(call signature,synth_tile,$(TILE_RTL) flow/common/config.mk constraints/ttag_tile.func.sdc,$(DONT_USE))
+$(call signature,synth_top,$(TOP_RTL) flow/common/config.mk constraints/ttag_top.func.sdc,$(DONT_USE))
 
 # ORFS tracks the sources but not its settings, so each run starts clean.
 # The netlist is also kept as 1_synth.v, the name the later stages read.
@@ -40,12 +63,12 @@ define synthesize
 	sed -n '/=== design hierarchy ===/,/cells$$/p' $(SYNTH_DIR)/reports/asap7/$(1)/base/synth_stat.txt
 endef
 
-$(TILE_NETLIST): $(TILE_RTL) flow/common/config.mk constraints/ttag_tile.func.sdc
+$(TILE_NETLIST): $(call sig,synth_tile)
 	$(call synthesize,ttag_tile)
 
 # The black box keeps the tile's local parameters on each instance, which
 # OpenSTA's Verilog reader refuses, so they are dropped from 1_synth.v
-$(TOP_NETLIST): $(TOP_RTL) flow/common/config.mk
+$(TOP_NETLIST): $(call sig,synth_top)
 	$(call synthesize,ttag_top)
 	perl -0pi -e 's/\bttag_tile #\(.*?\n\s*\) (u_tile\d+) /ttag_tile $$1 /gs' $(@D)/1_synth.v
 	grep -c '^  ttag_tile u_tile' $(@D)/1_synth.v
@@ -64,54 +87,31 @@ TILE_DIR    := build/ttag_tile
 TILE_SHARED := flow/common/settings.tcl flow/tile/settings.tcl \
                $(filter-out %.views.sdc,$(wildcard constraints/ttag_tile.*.sdc))
 
-# stage, script, input
+# stage, script, inputs, upstream stage
 define tile_stage
-$(TILE_DIR)/$(1).odb: flow/tile/$(2).tcl $(3) $(TILE_SHARED)
+$$(call signature,tile_$(1),flow/tile/$(2).tcl $(3) $(TILE_SHARED) $(call sig,tile_$(4)),threads $(TILE_THREADS))
+$(TILE_DIR)/$(1).odb: $(call sig,tile_$(1)) $(TILE_DIR)/$(4).$(if $(filter 1_synth,$(4)),v,odb)
 	mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
-	$(OPENROAD) flow/tile/$(2).tcl 2>&1 | tee $(TILE_DIR)/logs/$(1).log
+	{ echo "Stage $(1) at -threads $(TILE_THREADS)"; \
+	  $(call openroad_at,$(TILE_THREADS)) flow/tile/$(2).tcl; } 2>&1 | tee $(TILE_DIR)/logs/$(1).log
 endef
 
-$(TILE_DIR)/1_synth.v: $(TILE_NETLIST)
+$(call signature,tile_1_synth,$(call sig,synth_tile),)
+$(TILE_DIR)/1_synth.v: $(call sig,tile_1_synth) $(TILE_NETLIST)
 	mkdir -p $(TILE_DIR)
-	cp $< $@
+	cp $(TILE_NETLIST) $@
 
-$(eval $(call tile_stage,2_1_floorplan,floorplan,$(TILE_DIR)/1_synth.v))
-$(eval $(call tile_stage,2_2_scan,scan,$(TILE_DIR)/2_1_floorplan.odb flow/common/scan_swap.tcl flow/common/scan_stitch.tcl))
-$(eval $(call tile_stage,2_3_pins,pins,$(TILE_DIR)/2_2_scan.odb))
-$(eval $(call tile_stage,2_4_power,power,$(TILE_DIR)/2_3_pins.odb))
-$(eval $(call tile_stage,3_1_global,global_place,$(TILE_DIR)/2_4_power.odb flow/common/scan_stitch.tcl))
-$(eval $(call tile_stage,3_2_repair,repair,$(TILE_DIR)/3_1_global.odb))
-$(eval $(call tile_stage,3_3_placed,detail_place,$(TILE_DIR)/3_2_repair.odb))
+$(eval $(call tile_stage,2_1_floorplan,floorplan,,1_synth))
+$(eval $(call tile_stage,2_2_scan,scan,flow/common/scan_swap.tcl flow/common/scan_stitch.tcl,2_1_floorplan))
+$(eval $(call tile_stage,2_3_pins,pins,,2_2_scan))
+$(eval $(call tile_stage,2_4_power,power,,2_3_pins))
+$(eval $(call tile_stage,3_1_global,global_place,flow/common/scan_stitch.tcl,2_4_power))
+$(eval $(call tile_stage,3_2_repair,repair,,3_1_global))
+$(eval $(call tile_stage,3_3_placed,detail_place,,3_2_repair))
 
-# ---------------------------------------------------------------------------
-# Abstract views for the top
-# ---------------------------------------------------------------------------
-
-TILE_VIEWS  := $(TILE_DIR)/views
-TILE_LIBS   := $(foreach corner,slow typical fast,$(TILE_VIEWS)/ttag_tile_$(corner).lib)
-
-$(TILE_VIEWS)/ttag_tile_%.lib: $(TILE_DIR)/3_3_placed.odb flow/common/write_abstract.tcl scripts/abstract_pins.py constraints/ttag_tile.views.sdc
-	mkdir -p $(TILE_DIR)/logs
-	ABSTRACT_DESIGN=ttag_tile ABSTRACT_CORNER=$* ABSTRACT_DB=$< \
-	ABSTRACT_SDC=constraints/ttag_tile.views.sdc ABSTRACT_DIR=$(TILE_VIEWS) ABSTRACT_TOP_LAYER=M6 \
-	$(OPENROAD) flow/common/write_abstract.tcl 2>&1 | tee $(TILE_DIR)/logs/4_views_$*.log
-
-$(TILE_VIEWS)/ttag_tile.lef: $(TILE_VIEWS)/ttag_tile_slow.lib
-
-.PHONY: tile tile-global tile-views
+.PHONY: tile-global tile-placed
 tile-global: $(TILE_DIR)/3_1_global.odb
-tile: $(TILE_DIR)/3_3_placed.odb tile-views
-tile-views: $(TILE_LIBS) $(TILE_VIEWS)/ttag_tile.lef
-
-# ===========================================================================
-# Top stages
-# ===========================================================================
-
-# make top-STAGE runs flow/top/STAGE.tcl once the top's netlist and the
-# tile's views exist.
-top-%: flow/top/%.tcl $(TOP_SYNTH) $(TILE_VIEWS)/ttag_tile.lef $(TILE_LIBS)
-	mkdir -p build/ttag_top/logs
-	$(OPENROAD) $< 2>&1 | tee build/ttag_top/logs/$*.log
+tile-placed: $(TILE_DIR)/3_3_placed.odb
 
 # ===========================================================================
 # Checks
@@ -169,7 +169,7 @@ ci-floorplan-bad: $(TILE_DIR)/3_1_global.odb $(TILE_DIR)/2_4_power.odb
 
 .PHONY: clean-tile clean-synth
 clean-tile:
-	rm -rf $(TILE_DIR)/[123]_* $(TILE_DIR)/logs $(TILE_DIR)/reports $(TILE_VIEWS)
+	rm -rf $(TILE_DIR)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
@@ -179,24 +179,44 @@ clean-synth:
 # ===========================================================================
 
 include flow/tile/backend.mk
-include flow/common/checks.mk
-include flow/common/flat.mk
 include flow/top/backend.mk
+include flow/top/floorplan_check.mk
+include flow/common/checks.mk
+include flow/common/units.mk
+include flow/common/flat.mk
 
 # ===========================================================================
 # Whole sign-off
 # ===========================================================================
 
 # Both levels from synthesis to GDS, each judged by signoff, then the
-# project's own checks on the routed design and the hand-off views. The tile
-# is finished first, because the top's stages read its final views and make
-# cannot see them as prerequisites.
-.PHONY: signoff
+# project's own checks on the routed databases and the hand-off views. The
+# tile's sign-off run goes beside the top's back end, and the top's beside
+# flat timing and the checks. The reports of an earlier run are removed
+# first, so that no check reads them.
+SIGNOFF_REPORTS := build/so_tile build/so_top build/checks build/flat_timing build/flat_timing_bad build/handoff
+
+.PHONY: signoff signoff-levels signoff-checks signoff-bad
 signoff:
+	rm -rf $(SIGNOFF_REPORTS)
 	$(MAKE) tile-final tile-views-final
-	$(MAKE) tile-signoff
-	$(MAKE) top-all
-	$(MAKE) top-signoff
-	$(MAKE) checks check-scan-top flat-timing
-	$(MAKE) checks-bad check-scan-top-bad flat-timing-bad top-latency-bad
+	$(MAKE) -j2 signoff-levels
+	$(MAKE) -j4 signoff-checks
+	$(MAKE) -j4 signoff-bad
 	$(MAKE) handoff
+
+signoff-levels: tile-signoff top-all
+
+signoff-checks: top-signoff flat-timing-slow flat-timing-fast project-checks
+
+signoff-bad: checks-bad check-scan-top-bad flat-timing-bad top-latency-bad check-floorplan-top-bad check-units-bad
+
+# The project's checks on the routed databases of both levels, one at a
+# time beside the top's sign-off run
+.PHONY: project-checks
+project-checks: top-latency
+	$(MAKE) checks
+	$(MAKE) check-scan-top
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(TILE_FINAL)
+	$(MAKE) check-floorplan-top
+	$(MAKE) check-units

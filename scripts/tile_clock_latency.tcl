@@ -20,6 +20,7 @@ if {[info exists ::env(LATENCY_LIMIT)]} { set limit $::env(LATENCY_LIMIT) }
 set spread_limit 100.0
 if {[info exists ::env(SPREAD_LIMIT)]} { set spread_limit $::env(SPREAD_LIMIT) }
 set output   $build_dir/reports/6_tile_clock_latency.txt
+if {[info exists ::env(LATENCY_REPORT_DIR)]} { set output $::env(LATENCY_REPORT_DIR)/6_tile_clock_latency.txt }
 
 read_top_corners $corners
 read_db $database

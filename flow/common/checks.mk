@@ -6,9 +6,10 @@ CHECKS_DIR      := build/checks
 CHECK_THREADS   ?= 4
 OPENROAD_PYTHON := openroad -no_init -no_splash -exit -python
 
-TILE_PLACED_V   ?= build/ttag_tile/3_3_placed.v
-TILE_VT_DB      ?= build/ttag_tile/3_3_placed.odb
-TOP_VT_DB       ?= build/ttag_top/3_3_placed.odb
+# Every check reads the routed database after the ECO, or its netlist
+TILE_FINAL_V    ?= build/ttag_tile/6_final.v
+TILE_VT_DB      ?= build/ttag_tile/6_final.odb
+TOP_VT_DB       ?= build/ttag_top/6_final.odb
 
 # A comma splits the arguments of expect_fail, so clock lists are variables
 TILE_SCAN_CLOCKS := clk,ring_clk
@@ -33,25 +34,18 @@ checks-bad: check-xprop-bad check-scan-bad check-vt-bad
 # Four-state reset simulation
 # ---------------------------------------------------------------------------
 
-check-xprop: $(TILE_PLACED_V)
-	python3 scripts/reset_xcheck.py --netlist $< --build $(CHECKS_DIR)/xcheck
+check-xprop: $(TILE_FINAL)
+	python3 scripts/reset_xcheck.py --netlist $(TILE_FINAL_V) --build $(CHECKS_DIR)/xcheck
 
 # ---------------------------------------------------------------------------
 # Scan shift
 # ---------------------------------------------------------------------------
 
-check-scan-tile: $(TILE_PLACED_V)
-	python3 scripts/scan_shift.py --netlist $< --top ttag_tile --clocks $(TILE_SCAN_CLOCKS) \
+check-scan-tile: $(TILE_FINAL)
+	python3 scripts/scan_shift.py --netlist $(TILE_FINAL_V) --top ttag_tile --clocks $(TILE_SCAN_CLOCKS) \
 	  --threads $(CHECK_THREADS) --build $(CHECKS_DIR)/scan_tile
 
-# The routed netlists are no prerequisites, because make would then rebuild
-# the tile and the top from their placement. The flat netlist is therefore
-# written again on every run, and a missing netlist fails the check.
-.PHONY: $(TOP_SCAN_NETLIST)
-$(TOP_SCAN_NETLIST):
-	@for netlist in $(TOP_SCAN_TOP_V) $(TOP_SCAN_TILE_V); do \
-	  test -f $$netlist || { echo "FAIL scan_shift ttag_top: no netlist $$netlist"; exit 1; }; \
-	done
+$(TOP_SCAN_NETLIST): $(TOP_DIR)/6_final.odb $(TILE_FINAL) scripts/flatten_netlist.py
 	python3 scripts/flatten_netlist.py $(TOP_SCAN_TOP_V) $(TOP_SCAN_TILE_V) --top ttag_top --output $@
 
 check-scan-top: $(TOP_SCAN_NETLIST)
@@ -61,7 +55,7 @@ check-scan-top: $(TOP_SCAN_NETLIST)
 # SLVT share and utilization, per partition
 # ---------------------------------------------------------------------------
 
-check-vt: $(TILE_VT_DB) $(TOP_VT_DB)
+check-vt: $(TILE_FINAL) $(TOP_DIR)/6_final.odb
 	$(OPENROAD_PYTHON) scripts/vt_share.py $(TILE_VT_DB) vt_share
 	$(OPENROAD_PYTHON) scripts/vt_share.py $(TOP_VT_DB) vt_share
 
@@ -81,8 +75,8 @@ check-xprop-bad:
 	$(call expect_fail,$(CHECKS_DIR)/xcheck_bad/check.log,reset_xcheck, \
 	  python3 scripts/reset_xcheck.py --patch tests/cases/xcheck_bad/readout_no_valid_reset.patch --build $(CHECKS_DIR)/xcheck_bad)
 
-$(CHECKS_DIR)/scan_bad/%.v: tests/cases/scan_bad/%.txt tests/cases/scan_bad/break_chain.py $(TILE_PLACED_V)
-	python3 tests/cases/scan_bad/break_chain.py $< $(TILE_PLACED_V) ttag_tile $@
+$(CHECKS_DIR)/scan_bad/%.v: tests/cases/scan_bad/%.txt tests/cases/scan_bad/break_chain.py $(TILE_FINAL)
+	python3 tests/cases/scan_bad/break_chain.py $< $(TILE_FINAL_V) ttag_tile $@
 
 check-scan-bad: $(CHECKS_DIR)/scan_bad/swap_link.v $(CHECKS_DIR)/scan_bad/hold_enable.v
 	$(call expect_fail,$(CHECKS_DIR)/scan_bad/swap_link.log,scan_shift, \
@@ -105,9 +99,9 @@ check-scan-top-bad: $(CHECKS_DIR)/scan_top_bad/top_swap_link.v $(CHECKS_DIR)/sca
 	  $(TOP_SCAN_SHIFT) --netlist $(CHECKS_DIR)/scan_top_bad/top_hold_enable.v --build $(CHECKS_DIR)/scan_top_bad/top_hold_enable)
 	tail -1 $(CHECKS_DIR)/scan_top_bad/top_hold_enable.log | grep -q "chain 8 shifts wrongly"
 
-$(CHECKS_DIR)/vt_bad/ttag_tile_slvt.odb: $(TILE_VT_DB) tests/cases/vt_bad/swap_to_slvt.py
+$(CHECKS_DIR)/vt_bad/ttag_tile_slvt.odb: $(TILE_FINAL) tests/cases/vt_bad/swap_to_slvt.py
 	mkdir -p $(@D)
-	$(OPENROAD_PYTHON) tests/cases/vt_bad/swap_to_slvt.py $< $@
+	$(OPENROAD_PYTHON) tests/cases/vt_bad/swap_to_slvt.py $(TILE_VT_DB) $@
 
 check-vt-bad: $(CHECKS_DIR)/vt_bad/ttag_tile_slvt.odb
 	$(call expect_fail,$(CHECKS_DIR)/vt_bad/check.log,vt_share, \

@@ -32,7 +32,7 @@ FLAT_ENV     := FLAT_DEV=1 FLAT_TOP_NETLIST=$(FLAT_DEV_DIR)/ttag_top.v \
                 FLAT_TOP_SPEF=$(or $(filter-out $(FLAT_DEV_DIR)/ttag_top.v,$(FLAT_INPUTS)),none)
 else
 FLAT_RUN_DIR := $(FLAT_DIR)
-FLAT_INPUTS  :=
+FLAT_INPUTS  := $(TOP_DIR)/6_final.odb $(TILE_FINAL)
 FLAT_ENV     := FLAT_DEV=0
 endif
 
@@ -40,9 +40,7 @@ endif
 # Flat timing
 # ---------------------------------------------------------------------------
 
-# The routed files are no prerequisites, because make would then rebuild
-# the top. The script fails on a missing input. The corners can run side
-# by side (make -j2).
+# The corners can run side by side (make -j2)
 .PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-bad
 flat-timing: flat-timing-slow flat-timing-fast
 

@@ -13,8 +13,9 @@ set_layer_estimates $top_routing_layer
 # ---------------------------------------------------------------------------
 
 set drc_report $build_dir/reports/5_2_route_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+file delete {*}[glob -nocomplain $drc_report*]
+# A report after every iteration shows where the first one's violations lie
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
 
 set violations 0
 if {[file exists $drc_report]} {
