@@ -63,6 +63,11 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin -max_buffer_percent 35
 global_connect
 
+# Port buffers go in before routing, so that the ECO stage has nothing to
+# route again
+buffer_bare_ports
+global_connect
+
 detailed_placement
 optimize_mirroring
 check_legal

@@ -15,44 +15,14 @@ set_dont_use $dont_use_cells
 # Ports without a buffer
 # ---------------------------------------------------------------------------
 
-# Every switching port must meet a buffer. Repair buffered most inputs for
-# hold, but ring_en still drives a gate directly, and two outputs share
-# their net with internal gates. Each such port gets a buffer of its own.
-set port_buffer BUFx2_ASAP7_75t_L
+# The tree stage buffers the ports. A port still bare gets its buffer
+# here, and only then are the changed nets routed again.
 set block [ord::get_db_block]
-
-set unbuffered {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk}} continue
-  set loads {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [[[$iterm getInst] getMaster] getName]
-    }
-  }
-  if {[llength [lsearch -all -inline -not $loads BUF*]]} {
-    lappend unbuffered [$bterm getName]
-  }
-}
-puts "Ports without a buffer: $unbuffered"
-
 global_route -start_incremental
-set changed {}
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach port $unbuffered {
-  set bterm [$block findBTerm $port]
-  set net [$bterm getNet]
-  set pin [$bterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
-  set name port_buffer_[regsub -all {\W} $port _]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] -buffer_name $name
-  } else {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -load_pins [get_ports $port] \
-      -location [list $x $y] -buffer_name $name
-  }
-  lappend changed [$net getName]
+set changed [buffer_bare_ports]
+if {![llength $changed]} {
+  write_db $build_dir/5_1_eco.odb
+  exit
 }
 global_connect
 

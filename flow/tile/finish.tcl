@@ -37,10 +37,13 @@ check_supplies
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
+# Taps, fill and decap have no Liberty view, so they are found by master
 set physical_only {}
-foreach pattern {TAPCELL_* FILLER* DECAP*} {
-  foreach master [get_lib_cells -quiet */$pattern] {
-    lappend physical_only [get_name $master]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach pattern {TAPCELL_* FILLER* DECAP*} {
+      if {[string match $pattern [$master getName]]} { lappend physical_only [$master getName] }
+    }
   }
 }
 write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/6_final.v

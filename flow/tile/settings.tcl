@@ -56,3 +56,47 @@ set scan_chains {clk 0 ring_clk 1}
 
 set place_density     0.70
 set setup_margin      0
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Every switching port must meet a buffer of its own. Hold repair buffers
+# most inputs, but ring_en drives a gate directly and two outputs share
+# their net with internal gates. Returns the nets that were changed.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set unbuffered {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk}} continue
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[llength [lsearch -all -inline -not $loads BUF*]]} {
+      lappend unbuffered [$bterm getName]
+    }
+  }
+  puts "Ports without a buffer: $unbuffered"
+
+  set changed {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach port $unbuffered {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    set name port_buffer_[regsub -all {\W} $port _]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location [list $x $y] -buffer_name $name
+    } else {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins [get_ports $port] \
+        -location [list $x $y] -buffer_name $name
+    }
+    lappend changed [$net getName]
+  }
+  return $changed
+}
