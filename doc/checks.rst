@@ -24,22 +24,31 @@ The targets are listed below. They are run from the repository root as
 timing (``build/flat_timing``) and the latency reports, which are copied
 into ``runs/``.
 
-=======================  ====================================  ================================
-Target                   Input                                 Script
-=======================  ====================================  ================================
-``check-xprop``          RTL and placed tile netlist           ``scripts/reset_xcheck.py``
-``check-scan-tile``      placed tile netlist                   ``scripts/scan_shift.py``
-``check-scan-top``       routed top and tile netlists          ``scripts/flatten_netlist.py``,
-                                                               ``scripts/scan_shift.py``
-``top-latency``          routed top database and parasitics    ``scripts/tile_clock_latency.tcl``,
-                                                               ``scripts/boundary_hold.py``
-``flat-timing``          routed netlists and parasitics        ``scripts/flat_timing.tcl``
-``check-vt``             placed tile and top databases         ``scripts/vt_share.py``
-``checks-bad``           the bad inputs of section 7           reset, tile scan and SLVT checks
-``check-scan-top-bad``   the top's bad scan inputs             ``scripts/scan_shift.py``
-``flat-timing-bad``      one tile without parasitics           ``scripts/flat_timing.tcl``
-``top-latency-bad``      spread and latency limits of 0 ps     ``scripts/tile_clock_latency.tcl``
-=======================  ====================================  ================================
+=============================  ========================================  ===================================
+Target                         Input                                     Script
+=============================  ========================================  ===================================
+``check-xprop``                RTL and routed tile netlist               ``scripts/reset_xcheck.py``
+``check-scan-tile``            routed tile netlist                       ``scripts/scan_shift.py``
+``check-scan-top``             routed top and tile netlists              ``scripts/flatten_netlist.py``,
+                                                                         ``scripts/scan_shift.py``
+``top-latency``                routed top database and parasitics        ``scripts/tile_clock_latency.tcl``,
+                                                                         ``scripts/boundary_hold.py``
+``flat-timing``                routed netlists and parasitics            ``scripts/flat_timing.tcl``
+``check-vt``                   routed tile and top databases             ``scripts/vt_share.py``
+``check-floorplan``            tile settings and routed tile database    ``scripts/check_floorplan.py``
+``check-floorplan-top``        top settings, placed and routed top       ``scripts/check_floorplan_top.py``
+``check-units``                routed tile and top databases             ``scripts/unit_cells.py``
+``checks-bad``                 the bad inputs of section 7               reset, tile scan and SLVT checks
+``check-scan-top-bad``         the top's bad scan inputs                 ``scripts/scan_shift.py``
+``flat-timing-bad``            one tile without parasitics               ``scripts/flat_timing.tcl``
+``top-latency-bad``            spread and latency limits of 0 ps         ``scripts/tile_clock_latency.tcl``
+``check-floorplan-top-bad``    placed top with its south row at R0       ``scripts/check_floorplan_top.py``
+``check-units-bad``            a missing database, an RVT inverter       ``scripts/unit_cells.py``
+=============================  ========================================  ===================================
+
+Every check reads the routed database after the ECO stage, or the netlist
+written from it, so that the tree's, the repair's and the ECO's cells are
+counted. ``make signoff`` runs them all, beside the top's sign-off run.
 
 2. Four-State Reset Check
 =========================
@@ -134,8 +143,9 @@ the spread over every register of the hierarchy: the top's registers by their
 own arrival, and the tiles' registers by the pin's arrival plus the view's
 shortest and longest insertion. The run fails when a tile is over the cap,
 or when the spread exceeds 100 ps at any corner. ``make top-latency-bad``
-sets the spread limit to 90 ps, under the second run's 96.4 ps at SS, and
-must see the run fail.
+sets the spread limit and then the latency cap to 0 ps, under any routed
+top's figures, and must see both runs fail. Its reports go to a folder of
+their own.
 ``make top-latency`` runs it on the routed top with its extracted
 parasitics, and writes ``runs/ttag_top_clock_latency.txt`` when it passes.
 On the fourth run's layout (run 21) it fails, with a spread of 132.5 ps at
@@ -229,5 +239,76 @@ in ``flow/top/settings.tcl``) is a flow step, not a check; its test,
 ``scripts/port_extra_probe.tcl``, is run by hand on a top database. On
 the ninth run's global-route database it moved the worst setup slack
 from ``ro_ready`` and to ``ro_valid`` by exactly -15 ps and back, and
-refused to run without the port budgets' reference (top back-end record,
-section 4.26).
+refused to run without the port budgets' reference (Top Back End, Tenth Run,
+section 1).
+
+9. Top Floorplan Check
+======================
+
+``scripts/check_floorplan_top.py`` holds a placed or routed top database and
+``flow/top/settings.tcl`` to the top's floorplan (Floorplan, sections 1 to 5).
+Like the other checks it prints one ``PASS`` or ``FAIL`` line for each item
+and closes with a line that begins ``PASS check_floorplan_top`` or
+``FAIL check_floorplan_top``. A database, settings file or RTL header that
+it cannot read fails the run.
+
+The items are listed below.
+
+=====================  ==============================================================
+Item                   Target
+=====================  ==============================================================
+settings               ``top_routing_layer`` M7, ``tile_channel`` at most 10 um,
+                       ``ram_master_name`` fakeram_256x128, ``scan_chains`` clk 0
+                       ring_clk 1
+tiles                  eight fixed ``ttag_tile``, ``u_tile0`` to ``u_tile3`` in the
+                       north row and ``u_tile4`` to ``u_tile7`` in the south row, west
+                       to east and in four columns
+tile orientation       north row R0 and south row MX, and every signal pin except
+                       ``ring_in`` and ``ring_out`` on the edge facing the spine
+tile channels          within 0.2 um of ``tile_channel`` and at most 10 um
+SRAMs                  six fixed fakeram_256x128 in three columns and two rows at the
+                       west edge of the core, bank 0 north, macro m in column m, and
+                       every signal pin on the macro's east edge
+channel keep-outs      one soft blockage ``ram_channel`` wide east of each SRAM
+                       column, over the full core height
+pins                   every port of the RTL top on its edge by interface, as in
+                       Floorplan, section 4, with ``jet_in_*`` and ``trig_out_*``
+                       between the tile rows and ``l1a_*`` and ``ro_*`` over the
+                       west strip
+clock pin              south edge, in the mouth of the first SRAM channel
+routing layers         signal and clock layers of the database at most M7, and no
+                       signal pin, route guide, wire or special wire above M7
+M8 and M9              special wires of ``VDD`` and ``VSS`` and of no other net
+scan ports             18 ``scan_in`` and ``scan_out`` ports, as in the RTL, each
+                       reaching its chain through buffers only
+=====================  ==============================================================
+
+A chain's ports reach the chain when ``scan_in[k]`` drives exactly one pin
+and ``scan_out[k]`` is driven from the chain's end. For chains 0 and 1 these
+are the ``SI`` and ``QN`` pins of ``SDFH`` flops, and for chains 2 + 2t + j
+they are the pins ``scan_in[j]`` and ``scan_out[j]`` of tile t. The shift
+itself is checked by the scan shift simulation (section 3).
+
+The stage is detected from the database. It is taken as routed when any
+signal net has wires, and ``--stage`` can set it. A routed database must
+have wires, and the wires of every signal net are then decoded shape by
+shape, with each via counted on its upper layer.
+
+``make check-floorplan-top`` runs the check on
+``build/ttag_top/3_3_placed.odb`` and then on ``TOP_FLOORPLAN_DB``
+(``build/ttag_top/6_final.odb`` unless set), and keeps the output in
+``build/checks/floorplan_top``. The databases are not prerequisites of the
+target, because make would then rerun the top's stages.
+
+The bad input ``tests/cases/floorplan_top_bad/south_row_r0.py`` turns the
+four south-row tiles of the placed top to R0 in place and writes the copy
+into ``build/checks/floorplan_top``. ``make check-floorplan-top-bad`` passes
+only when the check fails on that copy with the lines below::
+
+   FAIL  tile orientation                   north R0, south R0 (target R0, MX): u_tile4 R0, u_tile5 R0, u_tile6 R0, u_tile7 R0
+   FAIL  tile pins face the spine           1520 pins: u_tile4 190 pins off its north edge, u_tile5 190 pins off its north edge and 2 more
+   FAIL check_floorplan_top south_row_r0.odb placed: 2 of 29 checks: tile orientation, tile pins face the spine
+
+The placed top of the build that followed the tenth run passed all 29
+items, with tile channels of 7.968 to 8.016 um and the clock pin at
+x = 21.084 um in the channel from 18.016 to 26.016 um.
