@@ -218,6 +218,11 @@ if {$mode eq ""} {
     puts $stream [format "  %-6s %s" $mode_name [dict get $figures ring_crossing]]
   }
   puts $stream ""
+  puts $stream "Scan enable"
+  dict for {mode_name figures} $results {
+    puts $stream [format "  %-6s %s" $mode_name [dict get $figures scan_enable]]
+  }
+  puts $stream ""
   puts $stream "Port budgets count from these registers"
   dict for {mode_name figures} $results {
     foreach reference [dict get $figures references] {
@@ -420,6 +425,11 @@ set ::clock_tree_built 1
 if {[catch {read_constraints constraints/ttag_top.$mode.sdc} message]} {
   fail $message
 }
+# A bad input's constraints go on top of the mode's own
+set extra_sdc [setting FLAT_EXTRA_SDC ""]
+if {$extra_sdc ne "" && [catch {read_constraints $extra_sdc} message]} {
+  fail $message
+}
 set_propagated_clock [all_clocks]
 
 set references {}
@@ -459,6 +469,28 @@ foreach {check delay} {setup max hold min} {
   }
   set boundary_$check $worst
   set boundary_${check}_path $ends
+}
+
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+
+# Only the shift mode leaves scan_en free, and there every path from it must
+# be timed, to the tiles' registers through their pins too
+set scan_enable "held by case analysis"
+if {$mode eq "shift"} {
+  set scan_enable {}
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} {
+      fail "no $check path from scan_en is timed in the shift mode"
+    }
+    set path_end [lindex $paths 0]
+    lappend scan_enable [format "%s %s ps at %s" $check \
+      [format_slack [slack_ps [$path_end slack]]] [get_full_name [$path_end pin]]]
+  }
+  set scan_enable [join $scan_enable ", "]
+  puts "Scan enable: $scan_enable"
 }
 
 # ---------------------------------------------------------------------------
@@ -506,6 +538,10 @@ report_checks -through $boundary -path_delay min -sort_by_slack -group_path_coun
 report_checks -through $boundary -path_delay max -sort_by_slack -group_path_count 20 -format end >> $report
 report_checks -through $boundary -path_delay min -sort_by_slack -group_path_count 20 -format end >> $report
 report_checks -from [get_clocks ring_clk] -to [get_clocks clk] -path_delay max -format full_clock_expanded -digits 1 >> $report
+if {$mode eq "shift"} {
+  report_checks -from [get_ports scan_en] -path_delay max -format full_clock_expanded -digits 1 >> $report
+  report_checks -from [get_ports scan_en] -path_delay min -format full_clock_expanded -digits 1 >> $report
+}
 
 # ---------------------------------------------------------------------------
 # Result for the corner's summary
@@ -520,7 +556,7 @@ set elapsed [expr {([clock milliseconds] - $session_start) / 1000.0}]
 set figures {}
 foreach name {setup_wns setup_tns setup_violations hold_wns hold_tns hold_violations
               boundary_setup boundary_setup_path boundary_hold boundary_hold_path
-              ring_crossing references annotation elapsed peak_kb} {
+              ring_crossing scan_enable references annotation elapsed peak_kb} {
   dict set figures $name [set $name]
 }
 dict set figures cells "$cells with Liberty, $physical fill, decap and tap cells left out"

@@ -62,9 +62,13 @@ define flat_expect_fail
 endef
 
 # Tile 3 is left without its parasitics, which the annotation check must
-# find before any timing
+# find before any timing. Then the shift mode holds scan_en again, as it did
+# before scan_en was timed there, which leaves no path from it to time.
 flat-timing-bad: $(FLAT_INPUTS)
 	$(call flat_expect_fail,$(FLAT_BAD_DIR)/flat_slow.log,flat_timing slow,in u_tile3, \
 	  $(FLAT_ENV) FLAT_CORNER=slow FLAT_MODES=func FLAT_DIR=$(FLAT_BAD_DIR) \
 	  FLAT_SPEF_TILES='u_tile0 u_tile1 u_tile2 u_tile4 u_tile5 u_tile6 u_tile7' \
 	  $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call flat_expect_fail,$(FLAT_BAD_DIR)/flat_shift_held.log,flat_timing slow,no setup path from scan_en, \
+	  $(FLAT_ENV) FLAT_CORNER=slow FLAT_MODES=shift FLAT_DIR=$(FLAT_BAD_DIR)/scan_en_held \
+	  FLAT_EXTRA_SDC=tests/cases/flat_bad/scan_en_held.sdc $(FLAT_STA) scripts/flat_timing.tcl)
