@@ -58,65 +58,75 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 35     top, tenth run, triple width      clock tree       +11.5      0            +9.5       -         -      71,526       -
 36     top, tenth run, triple width      global route     +10.3      0            +13.9      0         -      71,847       -
 37     top, tenth run, triple width      GDS              +5.0       0            +8.8       0         0      71,847       60,300
+38     tile, eleventh run, scan_en       GDS              +103.4     0            +16.3      0         0      -            32,658
+39     top, eleventh run, scan_en        clock tree       +11.9      0            +8.3       -         -      -            -
+40     top, eleventh run, scan_en        global route     +10.2      0            +14.7      0         -      -            -
+41     top, eleventh run, scan_en        GDS              +5.6       0            +8.9       0         0      -            59,339
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7 are the tile's and 8 to 37 the top's. Runs 12 to 14 are the
+Runs 1 to 7 and 38 are the tile's, and 8 to 37 and 39 to 41 the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
 routed tile's views. Runs 15 to 17 are the third, placed again from the
 floorplan with the routed tile's abstract and with the scan chains
-stitched by clock leaf after the tree (top back-end record, section 4.16);
-run 17 was stopped after ten iterations of detailed routing, with 2,430
-router violations left, 2,426 of them M5 end-of-line keep-outs. Run 18 is
-run 14's routed database taken through the ECO stage (grid laid again,
-305 flavour swaps), finish and GDS (section 4.17); its slack figures are
-the finish stage's. Runs 19 to 21 are the fourth, placed again from the
-floorplan with the tile abstract's pin pieces joined to their pins and
-the grid laid over cut rows (sections 4.18 and 4.19), at ``THREADS=12``.
-Runs 22 to 24 are the fifth, restarted from run 19's legal placement
-with the register tree's crowded branches split and its early leaves
-delayed (section 4.20), at ``THREADS=12``. Run 24's slack figures are
-the sign-off command's (``--record``, ``runs/signoff.csv``); its whole
-sign-off run ended, but its log, with the build folder, was lost when the
-machine was replaced, so its DRC figure (1) is the detailed router's
-count and its area and cell count were not read.
-Runs 25 to 27 are the sixth, built again from synthesis with far sinks
-of leaf nets moved to copies of their leaf buffer and larger margins in
-the global-route repair (section 4.21), at ``THREADS=12``. Run 27's
-slack figures are the finish stage's, and its DRC figure (1) the detailed
-router's count.
-Runs 28 to 30 are the seventh, built again from synthesis on a slower
-machine with 15 ps more hold margin on the paths from the scan input
-ports during repair, and with flip-flops among the ECO's swaps (section
-4.22), at ``THREADS=14``. Run 30's slack figures are the sign-off
-command's (+5.467 and +1.374 ps, ``--record``, ``runs/signoff.csv``),
-and its DRC figure the sign-off ``drc`` check's verdict (passed).
-Runs 31 and 32 are the eighth, a trial of the plan's trunk and H-tree
-(``TOP_CLOCK_HTREE=1``) from the seventh run's legal placement
-(section 4.23), at
-``THREADS=14``. Run 32's figures are global route's before repair; it
-was stopped in its second repair pass, because the route ran the trunk
-on M4 and M5 and the registers' clock arrival exceeded 590 ps. The
-seventh run's layout stays the signed-off one.
-Runs 33 and 34 are the ninth, run 31's tree-stage database taken on
-with ``TOP_CLOCK_HTREE=1`` and the trunk and branch nets' global-route
-segments lifted to M6 and M7 (section 4.25), at ``THREADS=14``. Their
-figures are the flow's own: run 33's after repair, run 34's the finish
-stage's, and run 34's DRC figure the detailed router's count.
-Its whole sign-off run (``build/so_top_r34``,
+stitched by clock leaf after the tree (Top Back End, Third Run); run 17
+was stopped after ten iterations of detailed routing, with 2,430 router
+violations left, 2,426 of them M5 end-of-line keep-outs. Run 18 is run
+14's routed database taken through the ECO stage (grid laid again, 305
+flavour swaps), finish and GDS (Top Back End, First and Second Runs,
+section 4.3); its slack figures are the finish stage's. Runs 19 to 21 are
+the fourth, placed again from the floorplan with the tile abstract's pin
+pieces joined to their pins and the grid laid over cut rows (Top Back End,
+Fourth Run), at ``THREADS=12``. Runs 22 to 24 are the fifth, restarted
+from run 19's legal placement with the register tree's crowded branches
+split and its early leaves delayed (Top Back End, Fifth Run), at
+``THREADS=12``. Run 24's slack figures are the sign-off command's
+(``--record``, ``runs/signoff.csv``); its whole sign-off run ended, but
+its log, with the build folder, was lost when the machine was replaced, so
+its DRC figure (1) is the detailed router's count and its area and cell
+count were not read. Runs 25 to 27 are the sixth, built again from
+synthesis with far sinks of leaf nets moved to copies of their leaf buffer
+and larger margins in the global-route repair (Top Back End, Sixth Run),
+at ``THREADS=12``. Run 27's slack figures are the finish stage's, and its
+DRC figure (1) the detailed router's count. Runs 28 to 30 are the seventh,
+built again from synthesis on a slower machine with 15 ps more hold margin
+on the paths from the scan input ports during repair, and with flip-flops
+among the ECO's swaps (Top Back End, Seventh Run), at ``THREADS=14``. Run
+30's slack figures are the sign-off command's (+5.467 and +1.374 ps,
+``--record``, ``runs/signoff.csv``), and its DRC figure the sign-off
+``drc`` check's verdict (passed). Runs 31 and 32 are the eighth, a trial
+of the plan's trunk and H-tree (``TOP_CLOCK_HTREE=1``) from the seventh
+run's legal placement (Top Back End, Eighth Run), at ``THREADS=14``. Run
+32's figures are global route's before repair; it was stopped in its
+second repair pass, because the route ran the trunk on M4 and M5 and the
+registers' clock arrival exceeded 590 ps. The seventh run's layout stays
+the signed-off one. Runs 33 and 34 are the ninth, run 31's tree-stage
+database taken on with ``TOP_CLOCK_HTREE=1`` and the trunk and branch
+nets' global-route segments lifted to M6 and M7 (Top Back End, Ninth Run),
+at ``THREADS=14``. Their figures are the flow's own: run 33's after
+repair, run 34's the finish stage's, and run 34's DRC figure the detailed
+router's count. Its whole sign-off run (``build/so_top_r34``,
 ``runs/ttag_top_signoff_run34.txt``) reads SIGNOFF FAIL ttag_top: 27
 passed, failed drc (the double width on M6 and M7, rules M6.W.3 and
-M7.W.3) and electrical (one slew at SS).
-Runs 35 to 37 are the tenth, the H-tree built again from the seventh
-run's legal placement at triple width on M6 and M7, with a 30% slew
-margin and a 15 ps setup margin on the core clock's port budgets in the
-global-route repair (section 4.26), at ``THREADS=14``. Run 37's slack
-figures are the finish stage's, its DRC figure the sign-off ``drc``
-check's verdict (passed) and its cell count ``scripts/vt_share.py``'s.
-Its whole sign-off run (``build/so_top_r37``,
+M7.W.3) and electrical (one slew at SS). Runs 35 to 37 are the tenth, the
+H-tree built again from the seventh run's legal placement at triple width
+on M6 and M7, with a 30% slew margin and a 15 ps setup margin on the core
+clock's port budgets in the global-route repair (Top Back End, Tenth Run),
+at ``THREADS=14``. Run 37's slack figures are the finish stage's, its DRC
+figure the sign-off ``drc`` check's verdict (passed) and its cell count
+``scripts/vt_share.py``'s. Its whole sign-off run (``build/so_top_r37``,
 ``runs/ttag_top_signoff_run37.txt``) reads SIGNOFF PASS ttag_top: 29
-passed, with +5.010 ps setup at SS and +8.750 ps hold at FF
-(``--record``, ``runs/signoff.csv``). Its layout is the signed-off top,
-and the H-tree the tree stage's default.
+passed, with +5.010 ps setup at SS and +8.750 ps hold at FF (``--record``,
+``runs/signoff.csv``). Its layout is the signed-off top, and the H-tree
+the tree stage's default.
+Runs 38 to 41 are the eleventh, both levels built again from synthesis
+with ``scan_en`` timed in the shift mode, the tile's port buffers placed
+in its tree stage, stages reused by content signature and the thread
+counts pinned (tile 8, top 12), run in the phases of ``make signoff`` on
+one build folder (Both Levels, Eleventh Run). Run 38's slack figures are
+the sign-off command's, runs 39 and 40 the flow's, and run 41's the finish
+stage's; the top's sign-off run read +5.619 ps and +8.853 ps. Both whole
+sign-off runs read SIGNOFF PASS. The cell counts are
+``scripts/vt_share.py``'s on the routed databases.
 
 Run 21's slack figures are the sign-off command's (its TNS also the
 finish stage's, which equals it), and its DRC figure the deck's count of
@@ -143,7 +153,25 @@ Record                                  Contents
 ``tile_backend.rst``                    tile clock tree, routing, finish and sign-off
 ``top_flow_notes.rst``                  top floorplan, grid, regions, placement,
                                         global route, drop estimate
-``top_backend.rst``                     top clock tree, routing and finish
+``top_backend.rst``                     top back-end stages, power grid, clock
+                                        tree, index of the run records below
+``top_run_second.rst``                  runs 10 to 14 and 18: first routed top,
+                                        flavour-swap ECO, grid over the macros
+``top_run_third.rst``                   runs 15 to 17: scan stitched by leaf,
+                                        route stalled on M5 keep-outs
+``top_run_fourth.rst``                  runs 19 to 21: abstract pins joined
+``top_run_fifth.rst``                   runs 22 to 24: register tree balanced
+``top_run_sixth.rst``                   runs 25 to 27: far sinks, route margins
+``top_run_seventh.rst``                 runs 28 to 30: stock tree signed off,
+                                        ``make signoff`` on run 30
+``top_run_eighth.rst``                  runs 31 and 32: H-tree trial
+``top_run_ninth.rst``                   runs 33 and 34: trunk lifted, DRC fails
+                                        on double width
+``top_run_tenth.rst``                   runs 35 to 37: triple width, signed off
+``top_run_eleventh.rst``                runs 38 to 41: both levels rebuilt in the
+                                        phases of ``make signoff``, ``scan_en``
+                                        timed, router violations by region
+``status_history.rst``                  sign-off status of both levels over time
 ``function_checks.rst``                 testbench, coverage and mutant runs
 ``ttag_top_clock_latency.txt``          per-tile clock latency and hierarchy spread
                                         of the routed top (run 37, ``make

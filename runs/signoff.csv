@@ -8,30 +8,30 @@ ttag_tile,cell_area_um2,4282.04
 ttag_tile,core_area_um2,6496.38
 ttag_tile,die_area_um2,6858.9
 ttag_tile,excepted_endpoints,336
-ttag_tile,exceptions,5
-ttag_tile,hold_slack_ns,0.016879
+ttag_tile,exceptions,4
+ttag_tile,hold_slack_ns,0.016294
 ttag_tile,max_delays_ns,10.891
 ttag_tile,period_ns,0.891
-ttag_tile,power_mw,15.3416
-ttag_tile,setup_slack_ns,0.093283
+ttag_tile,power_mw,15.3389
+ttag_tile,setup_slack_ns,0.103406
 ttag_tile,synth_cells,28161
-ttag_tile,timed_endpoints,23754
-ttag_tile,wire_length_um,112043
+ttag_tile,timed_endpoints,27680
+ttag_tile,wire_length_um,112011
 ttag_top,bench_cycles_per_crossing,28
 ttag_top,bench_latency_cycles,62
 ttag_top,bench_traffic_end_ns,243956
 ttag_top,bench_traffic_start_ns,242267
 ttag_top,bench_triplets_per_crossing,220
-ttag_top,cell_area_um2,8249.71
+ttag_top,cell_area_um2,8174.79
 ttag_top,core_area_um2,104163
 ttag_top,die_area_um2,106276
 ttag_top,excepted_endpoints,330
-ttag_top,exceptions,5
-ttag_top,hold_slack_ns,0.00875
+ttag_top,exceptions,4
+ttag_top,hold_slack_ns,0.008853
 ttag_top,max_delays_ns,0.891
 ttag_top,period_ns,0.891
-ttag_top,power_mw,168.053
-ttag_top,setup_slack_ns,0.00501
+ttag_top,power_mw,168.021
+ttag_top,setup_slack_ns,0.005619
 ttag_top,synth_cells,49073
-ttag_top,timed_endpoints,51621
-ttag_top,wire_length_um,678133
+ttag_top,timed_endpoints,59432
+ttag_top,wire_length_um,676135

@@ -88,6 +88,12 @@ print(f"spine between y = {spine_low:.2f} and {spine_high:.2f} um")
 print("\nBy type and layer")
 for (kind, layer), count in by_layer.most_common(20):
     print(f"  {kind:24s} {layer:4s} {count:7d}")
+print("\nBy region")
+regions = Counter()
+for (place, layer), count in by_region.items():
+    regions[place] += count
+for place, count in regions.most_common():
+    print(f"  {place:24s} {count:7d}")
 print("\nBy region and layer")
 for (place, layer), count in by_region.most_common(20):
     print(f"  {place:24s} {layer:4s} {count:7d}")

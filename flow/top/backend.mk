@@ -166,6 +166,10 @@ handoff: $(TOP_DIR)/6_final.gds $(TOP_VIEW_STAMPS) $(TILE_DIR)/6_final.gds $(TIL
 	cp $(TOP_DIR)/6_final_fast.spef $(HANDOFF_DIR)/ttag_top/ttag_top_fast.spef
 	cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST.sha256*' | sort | xargs sha256sum > MANIFEST.sha256.tmp
 	mv $(HANDOFF_DIR)/MANIFEST.sha256.tmp $(HANDOFF_DIR)/MANIFEST.sha256
+	{ printf '# %s\n# ttag_handoff_manifest.txt : written by make handoff (SHA-256 of build/handoff)\n# %s\n\n' \
+	    $$(printf '=%.0s' {1..75}) $$(printf '=%.0s' {1..75}); \
+	  cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST.sha256*' | sort | xargs stat -c '%s %n'; \
+	  echo; cat MANIFEST.sha256; } > runs/ttag_handoff_manifest.txt
 	cat $(HANDOFF_DIR)/MANIFEST.sha256
 
 # ===========================================================================
