@@ -167,6 +167,11 @@ missing input, an unlinked instance or a tile without annotated parasitics
 fails the run before any timing. ``make flat-timing`` runs SS and FF in every
 mode and writes ``build/flat_timing``.
 
+The shift mode leaves ``scan_en`` free, so that mode also reports the worst
+setup and hold path from ``scan_en``, through the tiles' pins to their
+registers, and fails when no such path is timed. On run 41 it read
++5,036.4 ps setup at SS and +37.8 ps hold at FF.
+
 6. SLVT Share
 =============
 
@@ -180,7 +185,7 @@ area.
 7. Bad Inputs
 =============
 
-Each check is run on the bad inputs listed below by ``make ... checks-bad``,
+Each check is run on the bad inputs listed below by ``make signoff-bad``,
 which passes only when every one of them ends in ``FAIL``.
 
 =================================================  ===========================================
@@ -194,6 +199,11 @@ Input                                              Fault
 ``tests/cases/scan_bad/top_hold_enable``           one flop of chain 8 in ``u_tile3`` with ``SE``
                                                    tied low
 ``flat-timing-bad``                                ``u_tile3`` left without its parasitics
+``tests/cases/flat_bad/scan_en_held``              the shift mode with ``scan_en`` held at 1
+``check-floorplan-top-bad``                        the placed top with its south row at R0
+``check-units-bad``                                a missing database, and one inverter of the
+                                                   tile swapped to the kit's R flavour
+``top-latency-bad``                                spread and latency limits of 0 ps
 =================================================  ===========================================
 
 Each bad target also checks the reason on the closing line, so an input
@@ -203,6 +213,13 @@ count. The bad inputs were seen to fail as below::
    FAIL scan_shift ttag_top: 1 scan flops on no chain, first u_cand_merge/g_column[0].u_column/list[118]$_DFF_P_
    FAIL scan_shift ttag_top: chain 8 shifts wrongly: clk length 2412 compared 13068 mismatches 6491 unknown 0
    FAIL flat_timing slow: func: drivers without parasitics: 32272 in u_tile3
+
+On run 41 the new bad inputs failed as below::
+
+   FAIL flat_timing slow: shift: no setup path from scan_en is timed in the shift mode
+   FAIL check_floorplan_top south_row_r0.odb placed: 2 of 29 checks: tile orientation, tile pins face the spine
+   FAIL unit_cells build/checks/units/missing.odb: cannot read the database (Failed to open 'build/checks/units/missing.odb' for reading)
+   FAIL unit_cells ttag_tile: master INVx1_ASAP7_75t_R has flavour R, not one of L, SL
 
 The tile's scan targets had been failing on their clock list, which a comma
 split inside the make function, rather than on the broken chain. The clock
@@ -297,8 +314,8 @@ shape, with each via counted on its upper layer.
 ``make check-floorplan-top`` runs the check on
 ``build/ttag_top/3_3_placed.odb`` and then on ``TOP_FLOORPLAN_DB``
 (``build/ttag_top/6_final.odb`` unless set), and keeps the output in
-``build/checks/floorplan_top``. The databases are not prerequisites of the
-target, because make would then rerun the top's stages.
+``build/checks/floorplan_top``. Both databases are prerequisites, which
+make rebuilds only when their stages' inputs change.
 
 The bad input ``tests/cases/floorplan_top_bad/south_row_r0.py`` turns the
 four south-row tiles of the placed top to R0 in place and writes the copy
@@ -309,6 +326,7 @@ only when the check fails on that copy with the lines below::
    FAIL  tile pins face the spine           1520 pins: u_tile4 190 pins off its north edge, u_tile5 190 pins off its north edge and 2 more
    FAIL check_floorplan_top south_row_r0.odb placed: 2 of 29 checks: tile orientation, tile pins face the spine
 
-The placed top of the build that followed the tenth run passed all 29
+The placed top of the eleventh run (run 41) passed all 29
 items, with tile channels of 7.968 to 8.016 um and the clock pin at
-x = 21.084 um in the channel from 18.016 to 26.016 um.
+x = 21.084 um in the channel from 18.016 to 26.016 um. Its routed top passed all
+30, among them M8 and M9 carrying only ``VDD`` and ``VSS``.

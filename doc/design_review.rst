@@ -205,28 +205,35 @@ and extracted unless an estimate is named.
    * - R8
      - Per-tile clock latency report
      - pass
-     - Tenth run (run 37), the plan's trunk and H-tree on M6 and M7,
+     - Eleventh run (run 41), routed and extracted: tiles' registers at
+       most 556.9 ps and the top's at most 554.0 ps at SS, spread 64.1 ps
+       (53.6 at TT, 58.6 at FF) (Both Levels, Eleventh Run, section 4).
+       Tenth run (run 37), the plan's trunk and H-tree on M6 and M7,
        routed and extracted: every tile's registers at most 558.9 ps and
        the top's at most 555.7 ps at SS against 590 ps, and a spread of
        66.5 ps over the hierarchy at SS (44.9 at TT, 46.7 at FF) against
-       100 ps; its whole sign-off run reads SIGNOFF PASS (top back-end
-       record, section 4.26). The rule is triple width, not the plan's
+       100 ps; its whole sign-off run reads SIGNOFF PASS (Top Back End,
+       Tenth Run, section 3). The rule is triple width, not the plan's
        double width: the deck forbids twice the minimum width on M6 and
        M7 where a wire ends or turns (M6.W.3, M7.W.3), which failed the
-       ninth run's sign-off (section 4.25). The eighth run, with the
-       trunk routed on M4 and M5, put the top's registers at 621.6 to
-       692.9 ps on global-route parasitics (section 4.23). The seventh
-       run's stock tree (run 30, still built with ``TOP_CLOCK_HTREE=0``)
-       read 569.1, 572.9 and 82.8 ps.
+       ninth run's sign-off (Top Back End, Ninth Run, section 3). The
+       eighth run, with the trunk routed on M4 and M5, put the top's
+       registers at 621.6 to 692.9 ps on global-route parasitics (Top
+       Back End, Eighth Run, section 2). The seventh run's stock tree
+       (run 30, still built with ``TOP_CLOCK_HTREE=0``) read 569.1, 572.9
+       and 82.8 ps.
    * - R9
      - Flat timing at FF, hold buffers per tile
      - pass
-     - Tenth run (run 37): flat timing of the routed and extracted top
+     - Eleventh run (run 41): flat timing holds at FF in every mode,
+       +8.9 ps at worst, and 7 of the top's 1,842 hold buffers sit at the
+       tiles' pins (Both Levels, Eleventh Run, section 4).
+       Tenth run (run 37): flat timing of the routed and extracted top
        through all eight tiles holds at FF in every mode, +8.8 ps at
        worst, as the sign-off run reads through the views (+8.750 ps);
        the worst path across a tile's pin holds by 15.1 ps (``u_tile0``'s
        candidate output into the merge). The top put 5 of its 1,998 hold
-       buffers at the tiles' pins (top back-end record, section 4.26).
+       buffers at the tiles' pins (Top Back End, Tenth Run, section 3).
        The seventh run read +1.4 ps, 3.3 ps and 124 of 2,081.
    * - S1
      - ``test=readout`` on the ``gaps`` case
@@ -242,3 +249,45 @@ and extracted unless an estimate is named.
      - The objects of the one-candidate crossing and of the crossings with
        no disjoint pair equal the model's.
 
+
+5. Closure Findings
+===================
+
+A reading of the signed-off layouts and their checks found the gaps
+below. Each has its own run.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by, outcome
+   * - C1
+     - Every mode of both levels held ``scan_en`` by case analysis, so its
+       tree to every SE pin, every clock gate's test enable and every tile
+       pin was timed nowhere.
+     - The shift mode leaves ``scan_en`` free with its port budget, at the
+       100 MHz test clock. The flow checks its hold from the same budget,
+       and the views are written without a ``scan_en`` exception, so the
+       tile's views carry its arcs (``doc/plan.rst``, section 5).
+     - Sign-off ``slack`` in the shift mode at SS and FF at both levels,
+       and the flat-timing shift report. Pass on run 41: top shift setup
+       +211.9 ps at SS, paths from ``scan_en`` +5,036.4 ps setup at SS and
+       +37.8 ps hold at FF. The flat bad input, which holds ``scan_en``
+       again, fails.
+   * - C2
+     - The project's reset, scan and SLVT checks read the placed
+       databases, so the tree's, the repair's and the ECO's cells were not
+       counted.
+     - Every check reads the routed database after the ECO, or its
+       netlist.
+     - ``make project-checks`` on run 41: all pass; every bad input
+       fails (``doc/checks.rst``).
+   * - C3
+     - The floorplan check covered the tile only.
+     - ``scripts/check_floorplan_top.py`` holds the placed and routed top
+       to its floorplan and scan targets.
+     - ``make check-floorplan-top`` on run 41: 29 and 30 items pass; the
+       south row turned to R0 fails.
