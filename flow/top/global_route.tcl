@@ -10,6 +10,7 @@ read_top_corners $backend_corners
 read_db $build_dir/4_cts.odb
 read_constraints $flow_sdc
 set_layer_estimates $top_routing_layer
+set_global_routing_layer_adjustment M2 $groute_m2_adjustment
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 

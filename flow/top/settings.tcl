@@ -57,6 +57,10 @@ set tap_distance      25
 set place_density     0.60
 set setup_margin      0
 
+# Global route keeps half of M2 for the pin access of the spine's cells,
+# where the detailed router found most of its first violations
+set groute_m2_adjustment 0.5
+
 # Chain index by clock port
 set scan_chains {clk 0 ring_clk 1}
 
