@@ -3,7 +3,8 @@
 # ===========================================================================
 
 # Functional clocks with scan_en left free, so that the repair steps also
-# see the shift paths. The sign-off modes hold scan_en by case analysis.
+# see the shift paths. The functional and ring modes hold scan_en low by
+# case analysis, and the shift mode times it.
 set clk_period      891
 set ring_clk_period 20000
 source constraints/ttag_tile.clocks.sdc

@@ -3,7 +3,8 @@
 # ===========================================================================
 
 # Functional clocks with scan_en left free, so that the repair steps also
-# see the shift paths. The sign-off modes hold scan_en by case analysis.
+# see the shift paths. The functional and ring modes hold scan_en low by
+# case analysis, and the shift mode times it.
 create_clock -name clk      -period 891   [get_ports clk]
 create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]

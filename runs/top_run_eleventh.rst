@@ -120,9 +120,9 @@ The tile's whole sign-off run (``build/so_tile``) and the top's
 
 ``goals`` (the die outlines) passed at both levels. ``record`` was not
 applicable, because both runs wrote their figures to ``runs/signoff.csv``.
-The top's ``slack`` check passed all 54 items, against 45 in the tenth
-run, because the shift mode now times ``scan_en``. Its figures are listed
-below with the tenth run's.
+The top's ``slack`` check passed all 54 items, as in the tenth run, and
+now times ``scan_en`` in the shift mode, which added 7,811 timed endpoints
+at the top. Its figures are listed below with the tenth run's.
 
 ==============================  ===============  ===============
 Figure                          Tenth (run 37)   Eleventh (41)

@@ -1,0 +1,662 @@
+.. ===========================================================================
+.. integration.rst : placing ttag_top in the chip
+.. ===========================================================================
+
+================================
+Minicoy-TTAG Integration Notes
+================================
+
+``ttag_top`` is placed in the chip as one hard block of 552.20 x 192.46 um
+(106,276 um2). It holds eight instances of ``ttag_tile`` in two rows of four
+on either side of a horizontal spine, and six ``fakeram_256x128`` readout
+macros in three columns along the west edge. Jets enter on the west edge,
+trigger objects leave on the east edge, and the Level-1 accept and readout
+ports sit on the north edge. The core clock enters at the southwest corner.
+Signals are routed on M1 to M7 inside the block, and M8 and M9 carry power.
+
+The figures below are those of run 41, the GDS stage of the eleventh top
+run (runs 39 to 41), whose whole sign-off run reads
+``SIGNOFF PASS ttag_top: 29 passed`` with +5.619 ps of setup slack at SS
+and +8.853 ps of hold slack at FF (Both Levels, Eleventh Run, section 4).
+The tile in the same hand-off is run 38, built again from synthesis in the
+same run, whose sign-off run reads ``SIGNOFF PASS ttag_tile: 27 passed``
+with +103.4 ps and +16.3 ps. The gate-level workload runs of the top's
+sign-off run on the final netlist give 28 cycles and 220 triplets per
+crossing, and a constant latency of 62 core cycles from a crossing's
+first beat to its trigger object (``latency_cycles`` 62,
+``max_latency_cycles`` 62).
+
+Both levels were built in the phases of ``make signoff`` on one build
+folder, each stage being reused only while the content signature of its
+inputs is unchanged. They were not built by one ``make signoff`` from a
+clean checkout. That release run has not been made, and its figures will
+replace those in the tables. After run 41 the top's global route was set
+to keep half of M2 for pin access (``groute_m2_adjustment`` 0.5), so the
+release run's top layout and figures will differ from run 41's.
+
+1. Views
+========
+
+1.1 Files
+---------
+
+``make handoff`` copies the views of both levels into ``build/handoff``,
+writes their SHA-256 sums into ``build/handoff/MANIFEST.sha256`` and
+records the sizes and sums in ``runs/ttag_handoff_manifest.txt``. The
+files of the top are listed below with their sizes in run 41's hand-off.
+The tile's views (``ttag_tile/``) are of the same kinds, with one SPEF for
+both corners.
+
+================================  ============  ======================================
+File in ``ttag_top/``             Bytes         Contents
+================================  ============  ======================================
+``ttag_top.gds``                  175,688,524   layout, tiles and cells merged in
+``ttag_top.lef``                  114,643       abstract for the chip's router
+``ttag_top_slow.lib``             249,255       timing view, SS
+``ttag_top_typical.lib``          248,943       timing view, TT
+``ttag_top_fast.lib``             248,733       timing view, FF
+``ttag_top.v``                    13,917,171    final netlist, hierarchical
+``ttag_top_slow.spef``            131,593,394   parasitics, slow corner
+``ttag_top_fast.spef``            131,593,394   parasitics, fast corner
+``sdc/ttag_top.*.sdc``            439 to 3,189  constraints by mode (section 1.7)
+================================  ============  ======================================
+
+The slow corner is SS at 0.63 V and 100 C. Setup and hold are signed off
+at SS and FF, and the clock-pin slew limit is applied at TT.
+
+1.2 Layout
+----------
+
+The GDS holds the routed top with the standard cells and the tile's own GDS
+merged in, so each of the eight tile instances is complete. The kit has no
+layout for ``fakeram_256x128``, so each of the six macros is an empty cell
+of that name, to be replaced by the chip's SRAM layout (section 8).
+
+1.3 Abstract
+------------
+
+The LEF is written by ``flow/common/write_abstract.tcl`` from the routed
+top with ``ABSTRACT_TOP_LAYER=M9``, in the slow corner's session. Before
+``write_abstract_lef -bloat_factor 0`` runs, the script removes every
+instance and puts an obstruction over the core on each routing layer below
+the top layer. ``scripts/abstract_pins.py`` then moves the short wire piece
+that continues each signal pin inward out of the obstructions and into the
+pin, and ``scripts/supply_pins_lef.py`` keeps the supply pins on M9 alone.
+The abstract holds the items below.
+
+==================  =========================================================
+Item                Contents
+==================  =========================================================
+signal pins         299, on the edges of section 2.1 (west and east on M4
+                    and M6, north and south on M5 and M7). In run 41's
+                    abstract 175 pins were joined on M4, 100 on M5 and 24
+                    on M7.
+supply pins         ``VDD`` and ``VSS``, each holding the 55 M9 straps of
+                    its rail and nothing on the layers below
+obstructions        the core on M1 to M8, merged with the wires that leave
+                    it, and on M9 only the grid's own shapes
+==================  =========================================================
+
+The top's grid script defines no pin layer for the supplies (the tile's
+defines M6), so the nets ``VDD`` and ``VSS`` have no block terminals of
+their own, and ``write_abstract_lef`` writes the whole grid of each rail,
+with every via, as the geometry of that rail's pin. The chip's supply
+connects at the M9 straps only, under the bumps of section 7.2, and the
+obstructions already cover the layers below. After the slow view session
+(``flow/top/backend.mk``) ``scripts/supply_pins_lef.py`` therefore rewrites
+the LEF with the M9 shapes of the supply pins alone. In run 41 it kept 110
+shapes on M9 for the two supply pins and dropped 307,411 shapes and vias
+on the other layers, so the LEF is 114,643 bytes against 16,915,308 in
+run 37. The script fails when it finds no supply pin, no M9 shape, or a
+line in a supply pin that it does not understand.
+
+``write_abstract.tcl`` finds the gaps between the top layer's straps from
+their y extents, which suits the tile's horizontal M6 straps. The top's M9
+straps are vertical and each spans the core's height, so M9 gets no
+obstruction of its own, and the abstract leaves M9 open between the
+straps. A chip that must keep its signals off the block's M9 needs a
+routing blockage of its own there. No check of the project reads the
+top's LEF.
+
+1.4 Timing views
+----------------
+
+There is one Liberty view per corner, each written in its own session by
+``write_timing_model`` from the routed top with its extracted parasitics
+and propagated clocks. The tiles are timed through their own views and the
+macros through their typical view. The arcs are referred to the ``clk`` and
+``ring_clk`` pins, so the clock-to-output arcs and the setup and hold
+arcs carry the top's own clock insertion delay (section 3.2). The chip must
+not add that insertion again as latency on the block's clock pins.
+
+The views are written without a driving cell on the inputs, because its
+delay would enter every arc. The typical view is timed on the slow corner's
+SPEF, which is the same extraction (section 1.6). Run 41's views were
+written with no exception on ``scan_en``, so they carry the setup and hold
+arcs of its registers against the clock pins. The ``scan_en`` arcs of the
+slow view are listed below, each the larger of rise and fall.
+
+===========  ============  ============
+Arc          ``clk``       ``ring_clk``
+===========  ============  ============
+setup        3,829.8 ps    3,876.4 ps
+hold         308.6 ps      -354.0 ps
+===========  ============  ============
+
+The 10 ns test clock meets these arcs, and the 891 ps period cannot. The
+chip's functional timing must therefore hold ``scan_en`` at 0, as the
+block's own func and ring modes do.
+
+1.5 Netlist
+-----------
+
+The netlist is the top's final netlist after fill, written before
+extraction. It is hierarchical, so the eight ``ttag_tile`` instances need
+``ttag_tile.v``, and ``fakeram_256x128`` is a black box.
+
+The hand-off netlists of both levels are written without taps, fill and
+decap. These cells have no Liberty view and no logic, and the GDS holds them.
+Both finish stages take the masters that match ``TAPCELL_*``, ``FILLER*``
+and ``DECAP*`` from the database's libraries and pass them to
+``write_verilog -remove_cells``. Run 41's netlists hold none of these cells
+at either level, and flat timing of run 41 read 320,609 leaf cells, every
+one with a Liberty view, and left none out.
+
+1.6 Parasitics
+--------------
+
+The kit has one set of extraction rules, so one extraction serves the slow
+and the fast corner. The top's finish stage writes that extraction twice,
+as ``ttag_top_slow.spef`` and ``ttag_top_fast.spef``, and the tile writes
+it once, as ``ttag_tile.spef``. The sign-off runs of runs 38 and 41 note
+the same (one set of RC rules serves the slow and the fast corner). For
+flat timing the tile's SPEF is read once for each instance with
+``read_spef -path``.
+
+1.7 Constraints by mode
+-----------------------
+
+The constraint files are listed below. Each mode file sources the driver,
+port and path files.
+
+=========================  ==================================================
+File                       Use
+=========================  ==================================================
+``ttag_top.func.sdc``      functional mode, ``clk`` at 891 ps, ``ring_clk``
+                           at 20 ns, ``scan_en`` held at 0
+``ttag_top.ring.sdc``      ring load mode, the same constraints as func
+``ttag_top.shift.sdc``     scan shift, both clocks at 10 ns, ``scan_en``
+                           free (section 6.2)
+``ttag_top.ports.sdc``     output loads and port budgets (section 2.2)
+``ttag_top.driver.sdc``    ``BUFx4_ASAP7_75t_L`` on every input
+``ttag_top.paths.sdc``     derates and the crossing from ``ring_clk`` to
+                           ``clk``
+``ttag_top.flow.sdc``      placement and repair only
+``ttag_top.views.sdc``     the Liberty views only
+=========================  ==================================================
+
+Every clock has 27 ps of setup and 8 ps of hold uncertainty. Derates are
+5% early and late, and 10% on the macros. The two clocks are asynchronous.
+Paths from ``ring_clk`` to ``clk`` are bounded to 891 ps without clock
+latency and have no hold check, so the chip must treat the two clock pins
+as unrelated.
+
+Two dependencies must be resolved before the files are read outside the
+repository. The mode files source their parts as
+``constraints/ttag_top.*.sdc``, a path from the repository's root, while
+the hand-off keeps them in ``sdc/``. The port file sources
+``/opt/signoff/sdc.tcl`` of the sign-off command, whose ``at_mean_arrival``
+gives the reference pin of every budget (section 2.2).
+
+1.8 Manifest
+------------
+
+``build/handoff/MANIFEST.sha256`` lists the 32 files of the hand-off, 16
+of each level, with their SHA-256 sums, and leaves itself out. The same
+sums and each file's size are in ``runs/ttag_handoff_manifest.txt``, which
+holds run 41's hand-off. The files are checked with::
+
+   cd build/handoff && sha256sum -c MANIFEST.sha256
+
+All 32 files of run 41's hand-off match their sums. Its SDC files are the
+current constraints of both levels, with ``scan_en`` free in the shift
+mode.
+
+2. Pins and Port Budgets
+========================
+
+2.1 Pins by edge
+----------------
+
+The pins are listed below by edge and interface. Their functions are given
+in the interface document (Minicoy-TTAG Interface, section 1) and their
+exact positions in the LEF.
+
+=======  ====================================  =====  ======  ================================
+Edge     Ports                                 Pins   Layers  Span
+=======  ====================================  =====  ======  ================================
+west     ``jet_in_*``                          110    M4, M6  height of the spine
+east     ``trig_out_*``                        65     M4, M6  height of the spine
+north    ``l1a_*``, ``ro_*``                   80     M5, M7  over the west strip
+south    ``clk``                               1      M5, M7  mouth of the first SRAM
+                                                              channel, 21.1 um from the
+                                                              die's west edge in run 41
+south    ``rst_n``, ``ring_*``, ``scan_en``,   12     M5, M7  west half of the west strip
+         ``scan_in`` and ``scan_out`` [0:1]
+south    ``scan_in`` and ``scan_out`` of the   32     M5, M7  channel west of each tile
+         tile chains, 8 per tile column                       column
+=======  ====================================  =====  ======  ================================
+
+2.2 Port budgets
+----------------
+
+A budget is the delay outside the block, between the port and the chip's
+register. It counts from the clock edge at the clock pin of the top's
+register whose arrival lies nearest the mean of the top's registers
+(``-reference_pin``, chosen by ``at_mean_arrival``). The same budgets hold
+in every mode, at the periods of section 2.3. Every minimum budget is 0, so
+a signal must not change before that reference edge.
+
+======================================  ============  =========  ==================
+Ports                                   Clock         Direction  Max budget
+======================================  ============  =========  ==================
+``jet_in_*``                            ``clk``       in         400 ps
+``trig_out_*``                          ``clk``       out        450 ps
+``l1a_*``, ``ro_ready``                 ``clk``       in         360 ps
+``ro_data``, ``ro_valid``, ``ro_last``  ``clk``       out        360 ps
+``rst_n``                               ``clk``       in         400 ps
+``ring_rst_n``, ``ring_en``,            ``ring_clk``  in         8 ns
+``ring_in``
+``ring_out``                            ``ring_clk``  out        8 ns
+``scan_en``                             ``clk``       in         300 ps, shift only
+``scan_in``, ``scan_out`` [2k]          ``clk``       in, out    300 ps
+``scan_in``, ``scan_out`` [2k+1]        ``ring_clk``  in, out    300 ps
+======================================  ============  =========  ==================
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
+4 fF, in the constraints and in the sign-off configuration's port table.
+The scan ports keep their 300 ps at the functional periods too, because the
+tile chains' ports are timed in func and ring through the tiles' views. The
+``rst_n`` budget is the project's own, equal to the jet input's.
+
+2.3 Modes
+---------
+
+The clock periods of each mode are listed below.
+
+=========  ===========  ============  =============================================
+Mode       ``clk``      ``ring_clk``  ``scan_en``
+=========  ===========  ============  =============================================
+func       891 ps       20 ns         0
+ring       891 ps       20 ns         0, the core idle (section 5)
+shift      10 ns        10 ns         timed from its port (section 6.2)
+=========  ===========  ============  =============================================
+
+3. Clock
+========
+
+3.1 Entry and tree
+------------------
+
+``clk`` enters on the south edge at the mouth of the first SRAM channel.
+A trunk of ``BUFx16f`` repeaters at most 150 um apart runs north on M7 and
+east along the spine on M6 to its centre, and a two-level H-tree on M6
+reaches four column taps and a fifth tap for the SRAM strip. The trunk and
+branch nets carry a rule of three times the minimum width (96 nm) and twice
+the minimum spacing. In run 41's routed layout 92.0 to 99.7% of each trunk
+and branch net lies on M6 and M7.
+
+3.2 Insertion delay
+-------------------
+
+The clock arrival at the registers of the hierarchy, from the ``clk`` pin,
+is listed below for run 41, routed and extracted (``make top-latency``).
+The top's registers are taken at their own arrival, and the tiles'
+registers at their pin's arrival plus the shortest and longest insertion of
+the tile's view.
+
+=========  ============  ============  ============  ============  ============
+Corner     Top min (ps)  Top max (ps)  Tile min      Tile max      Spread (ps)
+                                       (ps)          (ps)
+=========  ============  ============  ============  ============  ============
+SS         492.9         554.0         502.0         556.9         64.1
+TT         395.7         446.6         393.0         438.1         53.6
+FF         327.7         386.3         329.8         371.1         58.6
+=========  ============  ============  ============  ============  ============
+
+The spread limit through the hierarchy is 100 ps. The sign-off run of run
+41 passed its ``clocks`` check (24 of 24 items, port skew and clock-pin
+slew included). The same check puts the mean arrival of ``ring_clk`` at
+the top's 28 ring registers at 496.7 ps at SS, 376.7 ps at TT and 309.4 ps
+at FF, with none of them more than 0.8 ps from that mean.
+
+3.3 Latency per tile
+--------------------
+
+The latency of each tile's registers is listed below for run 41. It is the
+propagated latency from the ``clk`` pin to the tile's pin, plus the largest
+internal insertion of the tile's view (161.2 ps at SS, 119.2 ps at TT and
+96.4 ps at FF), against the cap of 590 ps.
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Tile       SS pin      SS total    TT pin      TT total    FF pin      FF total
+           (ps)        (ps)        (ps)        (ps)        (ps)        (ps)
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+u_tile0    390.4       551.6       313.7       433.0       269.3       365.7
+u_tile1    378.3       539.6       299.4       418.6       253.6       350.0
+u_tile2    389.8       551.0       308.9       428.1       261.9       358.3
+u_tile3    383.0       544.3       301.9       421.1       254.6       350.9
+u_tile4    395.7       556.9       318.9       438.1       274.7       371.1
+u_tile5    379.2       540.4       300.3       419.5       254.5       350.9
+u_tile6    389.8       551.0       308.9       428.1       262.0       358.4
+u_tile7    383.3       544.5       302.1       421.3       254.7       351.1
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Every tile passes at every corner. The top put 7 of its 1,842 hold buffers
+at the tiles' pins in run 41, two at ``u_tile0``, four at ``u_tile4`` and
+one at ``u_tile7``.
+
+3.4 Clock root
+--------------
+
+The chip's clock root must provide the items below at the block's pins.
+
+==========================  ===================================================
+Item                        Value
+==========================  ===================================================
+``clk``                     1.122 GHz (891 ps) in func and ring, 100 MHz in
+                            shift, at the south pin of section 2.1
+``ring_clk``                50 MHz in func and ring, asynchronous to ``clk``,
+                            100 MHz in shift
+driver                      at least the strength of ``BUFx4_ASAP7_75t_L``,
+                            with which both clock pins were signed off
+uncertainty                 27 ps setup and 8 ps hold were signed off, and
+                            jitter at the pin beyond these is not covered
+chip registers on the       clocked at the ``clk`` pin's arrival plus the
+top's ports                 top's mean register arrival, which was 494.3 ps
+                            at SS, 387.7 ps at TT and 326.5 ps at FF in run
+                            41, and none of the 259 port registers lies
+                            further from it than 21.8, 28.4 and 32.7 ps
+                            respectively
+clock-pin load              ``clk`` 2.52, 2.70 and 2.98 fF and ``ring_clk``
+                            4.63, 4.83 and 5.13 fF at SS, TT and FF, in run
+                            41's timing views
+==========================  ===================================================
+
+The 590 ps cap and the 100 ps spread count from the ``clk`` pin, and the
+chip's own latency to the pin comes on top of them. The reference register
+of the port budgets (section 2.2) is the register nearest the mean arrival
+in each timing session, so it can change from one session to the next.
+Run 41's flat timing took ``u_tile7/u_pair_ik/high_sum_4[4]`` at SS and
+``u_tile2/jet1_0[15]`` at FF, and the arrival of the reference register
+itself is not recorded.
+
+4. Resets
+=========
+
+Both resets are synchronous and active low, so their clocks must run while
+they are low. Datapath registers, the ring's contents and the macros have
+no reset. The behaviour of each reset alone is given in the specification
+(Minicoy-TTAG Functional Specification, section 11.2) and summarized below.
+
+==============  ============  ===========================  ===============================
+Reset           Clock         Shortest pulse               First transfer after release
+==============  ============  ===========================  ===============================
+``rst_n``       ``clk``       sampled low at one edge R,   sampled at R + 4, when high
+                              within its 400 ps budget     from R + 1 on
+``ring_rst_n``  ``ring_clk``  sampled low at one edge,     shift at the edge after the
+                              within its 8 ns budget       one that first samples it high
+==============  ============  ===========================  ===============================
+
+In general a first beat or an L1A sampled at edge K is accepted only when
+``rst_n`` was sampled high at edges K - 3 to K. What each reset does alone
+is listed below.
+
+==============  ==================================================================
+Reset           Effect alone
+==============  ==================================================================
+``rst_n``       Resets the core clock domain. ``trig_out_valid``, ``ro_valid``
+                and ``ro_last`` are sampled low from R + 2, the L1A queue
+                empties, crossings in flight are lost with no object and no
+                record, positions restart at 0 and the written flags clear.
+                The ring contents, ``ORBIT`` and the ring-done flag are
+                unchanged, so no reload is needed.
+``ring_rst_n``  Resets the ring control and the ring-done flag. A load stops,
+                and the contents keep the bits shifted so far. ``cfg_ready``
+                falls two or three core cycles later. Crossings in flight
+                finish and their records are written, but no object is sent
+                while ``cfg_ready`` is low, and no crossing is accepted.
+==============  ==================================================================
+
+The edge that first samples ``ring_rst_n`` low still shifts, because each
+segment registers the reset. At power-up both resets must be held low over
+at least one edge of each clock. The four-state reset check holds them for
+72 core cycles, which spans three ``ring_clk`` edges.
+
+5. Ring Load
+============
+
+The thresholds, feature selects and leaves of every tile and the top's
+``ORBIT`` are one shift register clocked by ``ring_clk``. Its order and
+fields are given in the specification (Minicoy-TTAG Functional
+Specification, section 10.1, Order and contents). With ``N_TREES`` = 8 its
+segments are as listed below.
+
+=============  ==========  =====================================
+Segment        Bits        Contents
+=============  ==========  =====================================
+top            12          ``ORBIT``
+tile t         1,512       8 tree blocks of 189 bits
+whole ring     12,108      RING_LEN = 12 + 8 x 189 x N_TREES
+=============  ==========  =====================================
+
+The core reads the configuration as static data. It is loaded only while
+``cfg_ready`` is low and the core is idle. A crossing is in flight from its
+first beat E0 until its record is written at E0 + 62, and the testbench
+fails a run when the ring shifts while a crossing is in flight.
+The readout reads ``ORBIT`` as static data too, so no L1A should be sent
+while the ring shifts. A load runs as follows.
+
+1. Stop the first beats and wait until the last accepted crossing has
+   reached E0 + 62.
+2. Drive ``ring_rst_n`` low for at least one ``ring_clk`` edge, then high.
+   ``cfg_ready`` falls two or three core cycles after the reset is
+   registered, and so is low before the first shift. Without the reset,
+   the first shift would clear the flag only after it had changed the
+   configuration.
+3. From the ``ring_clk`` edge after the one that first samples
+   ``ring_rst_n`` high, hold ``ring_en`` high for exactly RING_LEN edges
+   and present the ring vector on ``ring_in``, most significant bit first.
+   At 50 MHz this takes 12,108 x 20 ns = 242.16 us.
+4. The shift that completes RING_LEN shifts sets the ring-done flag, and
+   ``cfg_ready`` rises two or three core cycles later. A further shift
+   clears the flag until the count again reaches a whole multiple of
+   RING_LEN.
+
+``cfg_ready`` is not a port, so the chip cannot see it. The testbench keeps
+first beats and objects 12 core edges clear of the ``ring_clk`` edge after
+the one that changes the flag (Minicoy-TTAG Verification, section 4). A
+read-back shifts RING_LEN bits again with ``ring_out`` looped to
+``ring_in``, which restores the contents and the flag.
+
+6. Test
+=======
+
+6.1 Chains
+----------
+
+Scan is full and mux-based. Every flop is an ``SDFH`` scan flop, whose only
+output is inverted, and no chain mixes clocks, so there is no lockup latch.
+The 18 chains are listed below with the lengths that ``make
+check-scan-top`` traced in run 41's final netlists, where all of them
+shifted with 0 mismatches. A pattern through a chain of odd length comes
+out inverted.
+
+===========  ================================  ============  ======  ==========
+Chain        Registers                         Clock         Flops   Inverts
+===========  ================================  ============  ======  ==========
+0            top, core clock domain            ``clk``       7,740   no
+1            top, ring domain                  ``ring_clk``  28      no
+2 + 2t       tile t, core clock domain         ``clk``       2,412   no
+3 + 2t       tile t, ring domain               ``ring_clk``  1,513   yes
+===========  ================================  ============  ======  ==========
+
+6.2 Shift and capture
+---------------------
+
+While ``scan_en`` is high every flop takes its ``SI`` input, every clock
+gate (``ICG`` behind the ``clock_gate`` wrapper, test enable on
+``scan_en``) passes its clock, and the six macros are held disabled, so a
+shift never writes them. There is no other test pin. The macros are on no
+chain and have no bypass, so a capture that reads them sees their contents.
+
+The tester drives ``clk`` and ``ring_clk`` at 100 MHz for shift and for
+capture, and lowers ``scan_en`` for capture. The shift mode of both levels
+times both clocks at 10 ns with ``scan_en`` free, from the port's 300 ps
+budget on ``clk``, so its tree to every ``SE`` pin, clock-gate test enable
+and tile pin is checked for setup and hold at SS and FF. The same mode
+times capture at the test clock. The shift-mode figures of runs 38 and 41
+are listed below.
+
+=============================  =====  ============  ====================================
+Figure                         Level  Slack         Source
+=============================  =====  ============  ====================================
+worst setup at SS              tile   +3,117.5 ps   run 38 sign-off, from ``scan_en``
+worst hold at FF               tile   +16.3 ps      run 38 sign-off, from ``scan_en``
+worst setup at SS              top    +211.9 ps     run 41 sign-off
+worst hold at FF               top    +8.853 ps     run 41 sign-off
+``scan_en`` setup at SS        flat   +5,036.4 ps   run 41 flat timing
+``scan_en`` hold at FF         flat   +37.8 ps      run 41 flat timing
+=============================  =====  ============  ====================================
+
+The top's worst setup path in the shift mode runs from the ``ORBIT``
+register ``u_ring_top/orbit[0]`` into the readout and does not start at
+``scan_en``. Flat timing ends the worst ``scan_en`` paths at the ``SE``
+pins of ``u_tile7/u_ring/tree_config[420]`` (setup) and
+``u_readout/u_hold_fifo/g_entry[1].entry_bits[159]`` (hold). The top's
+``scan_en`` tree is a chain of about 45 buffers, which the global-route
+repair built for slew, and it reaches ``u_tile7`` 3.7 ns after the port at
+SS (Both Levels, Eleventh Run, section 5). The setup arc of ``scan_en`` in
+the timing views (section 1.4) includes the delay of this chain. The
+equivalence and RTL checks of run 41 compared the netlists with
+``scan_en`` = 0 only, and its crossing search took ``scan_en`` as 0, so the
+scan paths were not searched.
+
+7. Power
+========
+
+7.1 Rails and grid
+------------------
+
+The block has two rails, ``VDD`` and ``VSS``. Its grid is listed below, with
+VDD and VSS straps alternating (Floorplan, section 5). The tiles' M6 straps,
+which are their supply pins, are joined from the top's M7 straps.
+
+=====  ==========  ==========  ============  =====================================
+Layer  Direction   Width (um)  Pitch (um)    Use
+=====  ==========  ==========  ============  =====================================
+M1     horizontal  0.018       0.54          cell rails
+M2     horizontal  0.018       0.54          cell rails
+M5     vertical    0.12        2.16          core straps, and over the SRAMs
+M6     horizontal  0.288       4.32          core straps
+M7     vertical    0.544       5.4           over the die, joined to the tiles
+M8     horizontal  1.8         5.6           mesh
+M9     vertical    1.8         10.0          mesh, a strap of each rail under
+                                             every bump column
+=====  ==========  ==========  ============  =====================================
+
+7.2 Bumps
+---------
+
+The drop analysis assumes bumps on a 50 um grid for each rail, measured from
+the die's lower left corner, with VDD at (25 + 50i, 25 + 50j) um and VSS
+at (50 + 50i, 50 + 50j) um. Each bump lies on an M9 strap of its rail. On the
+die these are 44 VDD points and 33 VSS points, which the sign-off analysis
+takes as ideal sources on M9. A chip bump map that differs from this
+pattern invalidates the drop figure below.
+
+7.3 Drop and power
+------------------
+
+The static IR drop limit is 3% per rail, shared as 1% in the tile's grid
+and 2% in the top's, because the drops of the two levels add. The measured
+figures are listed below.
+
+=================  =========  ================  =====================================
+Figure             Limit      Measured          Run
+=================  =========  ================  =====================================
+drop, top grid     2%         1.42% (9.9 mV)    run 41, sign-off ``ir`` check, VSS
+                              1.04% (7.3 mV)    run 41, sign-off ``ir`` check, VDD
+drop, tile grid    1%         0.22% (1.55 mV)   run 38, sign-off ``ir`` check, VSS
+                              0.22% (1.52 mV)   run 38, sign-off ``ir`` check, VDD
+power, top         none       168.0 mW          run 41, sign-off ``power`` check
+power, one tile    none       15.34 mW          run 38, sign-off ``power`` check
+=================  =========  ================  =====================================
+
+The power is taken over the workload testbench run's traffic, from
+242,267 ns to 243,956 ns (1,689 ns), which leaves out the ring load, during
+which the core clock is stopped. The activity comes from a run without cell
+delays, so glitch power is left out. Each tile counts with the 15.34 mW of
+run 38, and each macro with what its Liberty view and the sign-off
+configuration's 2 mW state, so the figure is an estimate.
+
+8. SRAM Model
+=============
+
+The six readout macros are the kit's ``fakeram_256x128`` model, behind the
+``sram_256x128`` wrapper. The model has a typical timing view only, which is
+used at every corner with a 10% derate, and no layout. The GDS holds an
+empty cell, LVS and DRC take the macro as its LEF pins, and the drop
+analysis counts 2 mW for each macro. Timing, power and IR drop on any path
+or grid that touches a macro are therefore estimates. The chip's SRAM must
+meet the model's pins and timing, and the paths to it must be timed again
+with its own views at every corner.
+
+9. Open Items and Limitations
+=============================
+
+The items below are open or limit what the figures of run 41 cover.
+
+==========================================  ==========================================  ============
+Item                                        Figure                                      Run
+==========================================  ==========================================  ============
+``make signoff`` from a clean checkout in   not run. Run 41 ran its phases one by one   run 41
+one invocation                              on one build folder (top detailed route
+                                            alone 5,970 s).
+Top global route with half of M2 kept       set after run 41 and not yet run through    release run
+                                            the whole route, so the top's layout and
+                                            figures will change
+Cell count                                  276,524 as placed against the estimate of   run 41
+                                            about 210,000. The plan sets the planned
+                                            size at the measured 276,400
+                                            (Minicoy-TTAG Implementation Plan,
+                                            section 1.1).
+H-tree rule                                 triple width (96 nm) where the plan asks    run 41
+                                            double, which the deck forbids where a
+                                            wire ends or turns
+DRC coverage                                top 224 of 1,120 windows, with 380,224      runs 38, 41
+                                            markers in 17 rules that stock blocks
+                                            break too not judged, tile 36 of 77
+                                            windows and 21,064 markers in 15 rules
+LVS                                         metal and vias traced to the cells' pins    run 41
+                                            with no device extraction (the kit has no
+                                            deck), tiles not checked inside
+Antenna                                     not checked, the kit has no antenna rules   run 41
+Non-default rule spacing                    trunk and branch nets held to the LEF's     run 41
+                                            spacing, not to the rule's double spacing
+Equivalence                                 ``scan_en`` = 0 only, and 61 of 25,451      run 41
+                                            compare points rest on 20,000 random
+                                            cycles
+Clock-domain crossings                      those inside ``ttag_tile`` not seen, and    run 41
+                                            the scan paths not searched
+Macros                                      typical view only and empty layout, so      run 41
+                                            estimates (section 8)
+Power                                       168.0 mW without glitch power               run 41
+Parasitics                                  one extraction for SS and FF                run 41
+Top LEF                                     M9 open between the supply straps, so the   run 41
+                                            chip needs its own blockage there
+Constraint files                            paths from the repository's root, and       run 41
+                                            ``/opt/signoff/sdc.tcl`` required
+Reference register of the port budgets      chosen in each session, its arrival not     run 41
+                                            recorded
+==========================================  ==========================================  ============
