@@ -1,33 +1,18 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# run_record.py : record of one make signoff, from its output and the build
-# folder's stage logs
+# run_record.py : record of one make signoff run
 # ===========================================================================
-#
+
 # Usage: run_record.py MAKE_LOG BUILD_DIR TITLE > runs/make_signoff_runN.txt
-#
-# The record holds:
-#   - the verdict lines that make signoff printed: the sign-off command's
-#     SIGNOFF lines, the project checks' PASS and FAIL lines (the FAIL
-#     lines come from the bad inputs, which must fail), the flow's ERROR
-#     lines and make's own error lines;
-#   - every stage log's thread line, wall time and peak memory;
-#   - the detailed router's violation count after each iteration;
-#   - the FIGURE lines of the sign-off command's workload runs on the top's
-#     RTL (BUILD_DIR/so_top/bench) and on its final netlist
-#     (BUILD_DIR/so_top/gatesim/final);
-#   - the whole invocation's wall time and peak memory from time -v.
-#
-# Anything it cannot read makes it exit 1 with the reason: a stage log with
-# no time line, a router log with no iteration, or a make log without the
-# time -v summary, or no workload log with FIGURE lines.
+# A part that cannot be read (a stage log without its time line, a router
+# log without an iteration, a missing workload log) ends it with exit 1.
 
 import pathlib
 import re
 import sys
 
 VERDICT = re.compile(
-    r"^(SIGNOFF (PASS|FAIL)|(PASS|FAIL) [a-z_]+|\[ERROR [A-Z]+-\d+\]|handoff:"
+    r"^(SIGNOFF (PASS|FAIL)|(PASS|FAIL) [a-z_]+|\[ERROR [A-Z]+-\d+\]|\[INFO FLW-0060\]|handoff:"
     r"|make(\[\d+\])?: \*\*\*|tile_clock_latency |real\s)"
 )
 ELAPSED = re.compile(r"^Elapsed ([\d.]+) s, peak (\d+) kB")
