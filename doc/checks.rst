@@ -169,8 +169,8 @@ mode and writes ``build/flat_timing``.
 
 The shift mode leaves ``scan_en`` free, so that mode also reports the worst
 setup and hold path from ``scan_en``, through the tiles' pins to their
-registers, and fails when no such path is timed. On run 41 it read
-+5,036.4 ps setup at SS and +37.8 ps hold at FF.
+registers, and fails when no such path is timed. In the release run (run
+45) it read +5,055.5 ps setup at SS and +44.2 ps hold at FF.
 
 6. SLVT Share
 =============
@@ -208,14 +208,11 @@ Input                                              Fault
 
 Each bad target also checks the reason on the closing line, so an input
 that fails for another cause (a wrong argument, a missing file) does not
-count. The bad inputs were seen to fail as below::
+count. In the release run the bad inputs failed as below::
 
-   FAIL scan_shift ttag_top: 1 scan flops on no chain, first u_cand_merge/g_column[0].u_column/list[118]$_DFF_P_
+   FAIL scan_shift ttag_top: 1 scan flops on no chain, first u_cand_merge/g_half[0].u_half/middle_list[135]$_DFF_P_
    FAIL scan_shift ttag_top: chain 8 shifts wrongly: clk length 2412 compared 13068 mismatches 6491 unknown 0
-   FAIL flat_timing slow: func: drivers without parasitics: 32272 in u_tile3
-
-On run 41 the new bad inputs failed as below::
-
+   FAIL flat_timing slow: func: drivers without parasitics: 32271 in u_tile3
    FAIL flat_timing slow: shift: no setup path from scan_en is timed in the shift mode
    FAIL check_floorplan_top south_row_r0.odb placed: 2 of 29 checks: tile orientation, tile pins face the spine
    FAIL unit_cells build/checks/units/missing.odb: cannot read the database (Failed to open 'build/checks/units/missing.odb' for reading)
@@ -326,7 +323,7 @@ only when the check fails on that copy with the lines below::
    FAIL  tile pins face the spine           1520 pins: u_tile4 190 pins off its north edge, u_tile5 190 pins off its north edge and 2 more
    FAIL check_floorplan_top south_row_r0.odb placed: 2 of 29 checks: tile orientation, tile pins face the spine
 
-The placed top of the eleventh run (run 41) passed all 29
-items, with tile channels of 7.968 to 8.016 um and the clock pin at
-x = 21.084 um in the channel from 18.016 to 26.016 um. Its routed top passed all
-30, among them M8 and M9 carrying only ``VDD`` and ``VSS``.
+The placed top of the release run passed all 29 items, with tile channels
+of 7.968 to 8.016 um and the clock pin at x = 21.084 um in the channel
+from 18.016 to 26.016 um. Its routed top (run 45) passed all 30, among
+them M8 and M9 carrying only ``VDD`` and ``VSS``.

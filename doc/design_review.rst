@@ -205,7 +205,10 @@ and extracted unless an estimate is named.
    * - R8
      - Per-tile clock latency report
      - pass
-     - Eleventh run (run 41), routed and extracted: tiles' registers at
+     - Release run (run 45), routed and extracted: tiles' registers at
+       most 559.8 ps and the top's at most 557.4 ps at SS, spread 76.6 ps
+       (51.1 at TT, 40.3 at FF) (Both Levels, Release Run, section 4).
+       Eleventh run (run 41), routed and extracted: tiles' registers at
        most 556.9 ps and the top's at most 554.0 ps at SS, spread 64.1 ps
        (53.6 at TT, 58.6 at FF) (Both Levels, Eleventh Run, section 4).
        Tenth run (run 37), the plan's trunk and H-tree on M6 and M7,
@@ -225,7 +228,10 @@ and extracted unless an estimate is named.
    * - R9
      - Flat timing at FF, hold buffers per tile
      - pass
-     - Eleventh run (run 41): flat timing holds at FF in every mode,
+     - Release run (run 45): flat timing holds at FF in every mode,
+       +6.0 ps at worst, and 7 of the top's 1,609 hold buffers sit at the
+       tiles' pins (Both Levels, Release Run, section 4).
+       Eleventh run (run 41): flat timing holds at FF in every mode,
        +8.9 ps at worst, and 7 of the top's 1,842 hold buffers sit at the
        tiles' pins (Both Levels, Eleventh Run, section 4).
        Tenth run (run 37): flat timing of the routed and extracted top
@@ -273,21 +279,21 @@ below. Each has its own run.
        and the views are written without a ``scan_en`` exception, so the
        tile's views carry its arcs (``doc/plan.rst``, section 5).
      - Sign-off ``slack`` in the shift mode at SS and FF at both levels,
-       and the flat-timing shift report. Pass on run 41: top shift setup
-       +211.9 ps at SS, paths from ``scan_en`` +5,036.4 ps setup at SS and
-       +37.8 ps hold at FF. The flat bad input, which holds ``scan_en``
-       again, fails.
+       and the flat-timing shift report. Pass in the release run (run
+       45): top shift setup +215.2 ps at SS, paths from ``scan_en``
+       +5,055.5 ps setup at SS and +44.2 ps hold at FF. The flat bad
+       input, which holds ``scan_en`` again, fails.
    * - C2
      - The project's reset, scan and SLVT checks read the placed
        databases, so the tree's, the repair's and the ECO's cells were not
        counted.
      - Every check reads the routed database after the ECO, or its
        netlist.
-     - ``make project-checks`` on run 41: all pass; every bad input
-       fails (``doc/checks.rst``).
+     - ``make project-checks`` in the release run: all pass, and every
+       bad input fails (``doc/checks.rst``).
    * - C3
      - The floorplan check covered the tile only.
      - ``scripts/check_floorplan_top.py`` holds the placed and routed top
        to its floorplan and scan targets.
-     - ``make check-floorplan-top`` on run 41: 29 and 30 items pass; the
-       south row turned to R0 fails.
+     - ``make check-floorplan-top`` in the release run: 29 and 30 items
+       pass, and the south row turned to R0 fails.

@@ -62,9 +62,14 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 39     top, eleventh run, scan_en        clock tree       +11.9      0            +8.3       -         -      -            -
 40     top, eleventh run, scan_en        global route     +10.2      0            +14.7      0         -      -            -
 41     top, eleventh run, scan_en        GDS              +5.6       0            +8.9       0         0      -            59,339
+42     tile, release run                 GDS              +103.4     0            +16.3      0         0      4,282        32,658
+43     top, release run                  clock tree       +11.9      0            +8.3       -         -      -            -
+44     top, release run, M2 kept half    global route     +10.1      0            +13.4      0         -      -            -
+45     top, release run, M2 kept half    GDS              +5.8       0            +6.0       0         0      71,376       58,027
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7 and 38 are the tile's, and 8 to 37 and 39 to 41 the top's. Runs 12 to 14 are the
+Runs 1 to 7, 38 and 42 are the tile's, and 8 to 37, 39 to 41 and 43 to 45
+the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
 routed tile's views. Runs 15 to 17 are the third, placed again from the
 floorplan with the routed tile's abstract and with the scan chains
@@ -127,6 +132,17 @@ the sign-off command's, runs 39 and 40 the flow's, and run 41's the finish
 stage's; the top's sign-off run read +5.619 ps and +8.853 ps. Both whole
 sign-off runs read SIGNOFF PASS. The cell counts are
 ``scripts/vt_share.py``'s on the routed databases.
+Runs 42 to 45 are the release run, one ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of ``1c613b6`` into an empty
+build folder, 3 h 07 min in all (Both Levels, Release Run). The tile's
+final database equals run 38's, and the top's database up to the tree
+equals run 41's. From global route on, the top's global router keeps half
+of M2. Runs 42 and 45 read SIGNOFF PASS, and their slack figures are the
+flow's own, the sign-off command reading +103.4 and +16.3 ps and +5.814
+and +6.028 ps (``runs/signoff.csv``). Run 45's area is the sign-off
+command's standard-cell area (8,078 um2) and macro area (63,298 um2), and
+the cell counts are ``scripts/vt_share.py``'s on the routed databases. Run 45's
+layout is the released top.
 
 Run 21's slack figures are the sign-off command's (its TNS also the
 finish stage's, which equals it), and its DRC figure the deck's count of
@@ -171,12 +187,27 @@ Record                                  Contents
 ``top_run_eleventh.rst``                runs 38 to 41: both levels rebuilt in the
                                         phases of ``make signoff``, ``scan_en``
                                         timed, router violations by region
+``top_run_twelfth.rst``                 runs 42 to 45: the release run, one ``make
+                                        signoff`` from a clean checkout
+``make_signoff_run45.txt``              verdict lines, stage times, peak memory,
+                                        router iterations and workload figures of
+                                        the release run (``scripts/run_record.py``)
+``ttag_top_signoff_run45.txt``          verdict lines of the release run's two
+                                        sign-off runs
+``ttag_top_flat_timing_run45.txt``      flat timing of run 45 through the eight
+                                        tiles, both corners
+``ttag_top_signoff_run41.txt``          verdict lines of the eleventh run's two
+                                        sign-off runs
+``ttag_top_flat_timing_run41.txt``      flat timing of run 41, with the
+                                        ``scan_en`` report
+``stage_reuse_run41.txt``               ``make -n signoff`` on a new clone over
+                                        run 41's build folder
 ``status_history.rst``                  sign-off status of both levels over time
 ``function_checks.rst``                 testbench, coverage and mutant runs
 ``ttag_top_clock_latency.txt``          per-tile clock latency and hierarchy spread
-                                        of the routed top (run 37, ``make
+                                        of the routed top (run 45, ``make
                                         top-latency``)
-``ttag_top_boundary_hold.txt``          hold buffers at each tile's pins (run 37)
+``ttag_top_boundary_hold.txt``          hold buffers at each tile's pins (run 45)
 ``ttag_top_htree_trial.txt``            tool lines of the H-tree runs (runs 31 to
                                         37) and the layers of their trunk nets
 ``ttag_top_signoff_run37.txt``          verdict lines of the tenth run's whole
@@ -185,14 +216,14 @@ Record                                  Contents
                                         tiles, both corners (``make flat-timing``
                                         summaries)
 ``ttag_top_route.png``                  the routed top: cell outlines and the
-                                        H-tree's wires (run 37, ``make top-image``)
+                                        H-tree's wires (run 45, ``make top-image``)
 ``ttag_top_signoff_run34.txt``          verdict lines of the ninth run's whole
                                         sign-off run (H-tree, SIGNOFF FAIL)
 ``make_signoff_run30.txt``              verdict lines of ``make signoff`` on run 30
                                         in one invocation, and of the hand-off after
                                         it
 ``ttag_handoff_manifest.txt``           hand-off files with sizes and SHA-256 sums
-                                        (run 37, ``make handoff``)
+                                        (release run, ``make handoff``)
 ``ttag_top_flat_timing_run30.txt``      flat timing of run 30 through the eight
                                         tiles, both corners (``make flat-timing``
                                         summaries, copied by hand)

@@ -44,6 +44,10 @@ seventh    28 to 30  stock tree, +5.467 / +1.374 ps                    SIGNOFF P
 eighth     31, 32    H-tree trunk on M4 and M5, stopped                not run
 ninth      33, 34    H-tree lifted, double width fails DRC             SIGNOFF FAIL
 tenth      35 to 37  H-tree at triple width, +5.010 / +8.750 ps        SIGNOFF PASS
+eleventh   38 to 41  both levels rebuilt in phases, +5.619 / +8.853    SIGNOFF PASS
+                     ps
+release    42 to 45  one ``make signoff`` from a clean checkout,       SIGNOFF PASS
+                     +5.814 / +6.028 ps
 =========  ========  ================================================  ======================
 
 The tenth run was built from the seventh run's placement with
@@ -72,18 +76,23 @@ levels, with every check, flat timing and bad input as expected once the
 stale bad input of ``top-latency-bad`` was mended (Top Back End, Seventh
 Run, section 4).
 
-``make signoff`` has not been run from a clean checkout in one invocation,
-nor on the tenth run's build folder. The tenth run's detailed route alone
-took 8,317 s. Its sign-off run, checks, flat timing and hand-off were run
-one by one.
+The tenth run's sign-off run, checks, flat timing and hand-off were run
+one by one. The eleventh run made every part of ``make signoff`` in its
+phases on one build folder (Both Levels, Eleventh Run).
+
+The release run is the first ``make signoff`` from a clean checkout in one
+invocation: ``make signoff SIGNOFF_ARGS=--record`` in a new clone of
+``1c613b6`` with an empty build folder, 3 h 07 min, SIGNOFF PASS at both
+levels, every project check passing and every bad input failing (Both
+Levels, Release Run, and ``runs/make_signoff_run45.txt``).
 
 4. Hand-Off and Freeze
 ======================
 
-The hand-off views of both levels (``make handoff``, run 37) are listed
-with their sizes and SHA-256 sums in ``runs/ttag_handoff_manifest.txt``.
-The top's netlist leaves out taps, fill and decap. The tile's netlist
-still holds them, because the tile was finished before that change.
+The hand-off views of both levels (``make handoff`` in the release run)
+are listed with their sizes and SHA-256 sums in
+``runs/ttag_handoff_manifest.txt``. Both netlists leave out taps, fill and
+decap.
 
 The RTL is frozen at ``0f07cb0``, the last commit that changed ``rtl/``.
 The top was placed from a synthesis of ``6d608ee``, whose RTL differs from
@@ -91,5 +100,7 @@ the freeze only by internal assertions, and the top's synthesis netlist
 was written again from the frozen RTL (Top Back End, First and Second
 Runs, section 3.6).
 
-The cell count, 276,419 as placed (8 x 28,087 placed tiles and 51,723 in
-the placed top) against about 210,000, stays in ``signoff/pending``.
+The cell count, 276,524 as placed in the release run (8 x 28,087 placed
+tiles and 51,828 in the placed top) against about 210,000, is the plan's
+corrected size (Minicoy-TTAG Implementation Plan, section 1.1), and
+``signoff/pending`` is empty.

@@ -67,7 +67,7 @@ top, placement         338 s      2.4 GB    floorplan 7 s, grid 126 s, global 15
 top, tree              450 s      2.6 GB    +11.9 ps and +8.3 ps after repair
 top, global route      1,584 s    3.1 GB    no overflow; -31.3 ps and -26.6 ps once lifted,
                                             +10.2 ps and +14.7 ps after repair
-top, detailed route    5,970 s    28.2 GB   0 violations after nine iterations
+top, detailed route    5,970 s    28.2 GB   0 violations in the 20th iteration
 top, ECO               139 s      2.7 GB    62 flavour swaps
 top, finish            148 s      3.4 GB    +5.6 ps and +8.9 ps
 top, sign-off          2,396 s    -         ``-j 8``, ``drc`` the last check
@@ -83,12 +83,16 @@ the top's sign-off run, flat timing and the checks 40 min.
 The detailed router's violations by iteration are listed below, against
 the tenth run's at 14 threads on the slower machine.
 
-=========  =======  =======  ======  =====  ====  ====  ====  ===  ===
-Run        0        1        2       3      4     5     6     7    8
-=========  =======  =======  ======  =====  ====  ====  ====  ===  ===
-tenth      42,928   11,730   9,518   668    84    30    30    0    -
-eleventh   42,403   11,304   8,368   580    90    29    13    1    0
-=========  =======  =======  ======  =====  ====  ====  ====  ===  ===
+=========  =======  =======  ======  =====  ====  ====  ====  ===  ===  =========
+Run        0        1        2       3      4     5     6     7    8    9 to 20
+=========  =======  =======  ======  =====  ====  ====  ====  ===  ===  =========
+tenth      42,928   11,730   9,518   668    84    30    30    0    -    -
+eleventh   42,403   11,304   8,368   580    90    29    13    11   11   1, then 0
+=========  =======  =======  ======  =====  ====  ====  ====  ===  ===  =========
+
+The eleventh run held one violation from its 9th to its 19th iteration and
+reached 0 in its 20th (an earlier copy of this table gave 13, 1 and 0 for
+the 6th to 8th).
 
 The first iteration's markers lie mostly on M2 (24,741 of 42,403, of
 which 11,751 are end-of-line keep-outs and 5,372 shorts)::

@@ -9,92 +9,106 @@ for readout in six SRAM macros. It is one tile (`ttag_tile`) hardened once
 and placed eight times, and a top (`ttag_top`) with the aligner, crossbar,
 merge, selector, readout and register ring.
 
-<img src="runs/ttag_top_route.png" width="600" alt="Routed top: eight tiles, six SRAMs and the clock trunk and H-tree on M6 (red) and M7 (orange), run 41">
+<img src="runs/ttag_top_route.png" width="600" alt="Routed top: eight tiles, six SRAMs and the clock trunk and H-tree on M6 (red) and M7 (orange), run 45">
 
 ## Targets and Results
 
-The table gives the specification's targets against the measured figures,
-with the run and commit behind each. Slack is at SS (0.63 V, 100 C) with
-5% derates and 27 ps of setup uncertainty, and hold at FF. Run 41 is the
-eleventh build of both levels (runs 38 to 41), made in the phases of
-`make signoff` on one build folder at the flow of `3d459af`, with its
-sign-off runs in `build/so_tile` and `build/so_top` (record: Both Levels,
-Eleventh Run). It is not the release run.
+The table gives the specification's targets against the figures of the
+release run: one `make signoff SIGNOFF_ARGS=--record` from a clean clone
+of `1c613b6` into an empty build folder, in which run 42 is the tile and
+runs 43 to 45 the top (record: Both Levels, Release Run). Slack is at SS
+(0.63 V, 100 C) with 5% derates and 27 ps of setup uncertainty, and hold
+at FF.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, tile | 891 ps | setup +103.4 ps, hold +16.3 ps, routed and extracted | run 38, `3d459af` |
-| Clock, top | 891 ps | setup +5.619 ps, hold +8.853 ps, every endpoint in func, ring and shift | run 41, `3d459af` |
-| `scan_en` at the 100 MHz test clock | 10 ns | setup +5,036.4 ps at SS, hold +37.8 ps at FF, flat through the tiles | run 41, `make flat-timing`, `72992bc` |
-| Flat timing through the eight tiles | 891 ps | setup +5.6 ps, hold +8.9 ps in every mode | run 41, `make flat-timing`, `3d459af` |
-| Throughput, RTL | 28 cycles per crossing | 28 (`cycles_per_crossing`) | bench `test=workload`, `b1e52ac` |
-| Triplets scored, RTL | 220 per crossing | 220 (`triplets_per_crossing`) | bench `test=workload`, `b1e52ac` |
-| Latency, RTL | at most 64 cycles, constant | 62 in every crossing (`latency_cycles` 62, `max_latency_cycles` 62) | bench `test=workload`, `b1e52ac` |
-| Latency, netlist | at most 64 cycles, constant | 62 in every crossing (`latency_cycles` 62, `max_latency_cycles` 62, `cycles_per_crossing` 28, `triplets_per_crossing` 220) | run 41, sign-off `gatesim` workload runs on the final top netlist |
-| Size | about 210,000 cells as placed; planned 276,400 | 276,524 as placed (8 x 28,087 + 51,828) | run 41's placement, `3d459af` |
-| Die | tile 6,860 um2, top 106,280 um2 | tile 6,858.9 um2; top 552.2 x 192.46 um (106,276 um2); `goals` passed | runs 38 and 41 |
-| Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | tile placement, `c1fa27a` |
-| SLVT share | at most 35% per partition | tile 14.9% of 32,658 cells; top 22.7% of 59,339 cells | `scripts/vt_share.py`, runs 38 and 41 |
-| Clock insertion | at most 590 ps | tiles' registers at most 556.9 ps, top's at most 554.0 ps | run 41, `make top-latency` |
-| Clock skew | at most 100 ps through the hierarchy | 64.1 ps at SS, 53.6 ps at TT, 58.6 ps at FF | run 41, `make top-latency` |
-| Static IR drop | tile 1%, top 2% | tile 0.22% (1.55 mV); top 1.42% (9.9 mV) | runs 38 and 41 |
-| Power | none | top 168.0 mW; tile 15.34 mW | runs 41 and 38 |
-| Routing | no overflow, no DRC | no overflow, 0 router violations, `drc`, `lvs` and `routing` passed at both levels | runs 38 and 41 |
-| Coverage | 90% lines and branches | 100% and 100% | tile sign-off run, `b1e52ac` |
-| Mutants | 85% of 30, 14 of 20 in control | 26 of 30, 18 of 20 | top sign-off run, `c51b30d` |
-| Scan shift | every chain | tile 2 chains (2,412 and 1,513 flops); top 18 chains (7,740 and 28 of its own, then each tile's), 0 mismatches | `check-scan-top`, run 41 |
-| Four-state reset | no unknown control output | none unknown on RTL and the routed tile netlist | `scripts/reset_xcheck.py`, run 38 |
-| Sign-off | SIGNOFF PASS | tile 27 passed; top 29 passed | runs 38 and 41 |
+| Clock, tile | 891 ps | setup +103.4 ps, hold +16.3 ps, routed and extracted | run 42, `1c613b6` |
+| Clock, top | 891 ps | setup +5.814 ps, hold +6.028 ps, every endpoint in func, ring and shift | run 45, `1c613b6` |
+| `scan_en` at the 100 MHz test clock | 10 ns | setup +5,055.5 ps at SS, hold +44.2 ps at FF, flat through the tiles | run 45, `make flat-timing`, `1c613b6` |
+| Flat timing through the eight tiles | 891 ps | setup +5.8 ps, hold +6.0 ps in every mode | run 45, `make flat-timing`, `1c613b6` |
+| Throughput, RTL | 28 cycles per crossing | 28 (`cycles_per_crossing`) | run 45's sign-off `bench`, `test=workload`, `1c613b6` |
+| Triplets scored, RTL | 220 per crossing | 220 (`triplets_per_crossing`) | run 45's sign-off `bench`, `test=workload`, `1c613b6` |
+| Latency, RTL | at most 64 cycles, constant | 62 in every crossing (`latency_cycles` 62, `max_latency_cycles` 62) | run 45's sign-off `bench`, `test=workload`, `1c613b6` |
+| Latency, netlist | at most 64 cycles, constant | 62 in every crossing (`latency_cycles` 62, `max_latency_cycles` 62, `cycles_per_crossing` 28, `triplets_per_crossing` 220) in all four workload runs | run 45's sign-off `gatesim` on the final top netlist, `1c613b6` |
+| Size | about 210,000 cells as placed; planned 276,400 | 276,524 as placed (8 x 28,087 + 51,828) | release run's placement (equal to run 41's), `1c613b6` |
+| Die | tile 6,860 um2, top 106,280 um2 | tile 6,858.9 um2; top 552.2 x 192.46 um (106,276 um2); `goals` passed | runs 42 and 45, `1c613b6` |
+| Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | release run's floorplan check, `1c613b6` |
+| SLVT share | at most 35% per partition | tile 14.9% of 32,658 cells; top 23.1% of 58,027 cells | `scripts/vt_share.py`, runs 42 and 45 |
+| Clock insertion | at most 590 ps | tiles' registers at most 559.8 ps, top's at most 557.4 ps | run 45, `make top-latency` |
+| Clock skew | at most 100 ps through the hierarchy | 76.6 ps at SS, 51.1 ps at TT, 40.3 ps at FF | run 45, `make top-latency` |
+| Static IR drop | tile 1%, top 2% | tile 0.22% (1.55 mV); top 1.41% (9.9 mV) | runs 42 and 45 |
+| Power | none | top 167.9 mW; tile 15.34 mW | runs 45 and 42 |
+| Routing | no overflow, no DRC | no overflow, 0 router violations, `drc`, `lvs` and `routing` passed at both levels | runs 42 and 45 |
+| Coverage | 90% lines and branches | tile 100% and 100%; top 99.67% and 99.48% | runs 42 and 45, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | tile 29 of 30, 17 of 20; top 26 of 30, 18 of 20 | runs 42 and 45, sign-off `mutants` |
+| Scan shift | every chain | tile 2 chains (2,412 and 1,513 flops); top 18 chains (7,740 and 28 of its own, then each tile's), 0 mismatches | `check-scan-top`, runs 42 and 45 |
+| Four-state reset | no unknown control output | none unknown on RTL and the routed tile netlist | `scripts/reset_xcheck.py`, run 42 |
+| Sign-off | SIGNOFF PASS | tile 27 passed; top 29 passed | runs 42 and 45 |
 
 The plan estimated about 210,000 placed cells. At eight trees, the
 lowest accepted count, the planned size is the measured one: 28,100 cells
-per tile and 51,700 for the top, 276,400 as placed (run 41 places 28,087
-and 51,828, 276,524 in all). The estimate counted neither the inverter
-behind every scan flop (the kit's scan flop has only an inverted output)
-nor the registers that the 891 ps period needs in the merge tree and the
-readout. No logic was added or removed to move the count (`doc/plan.rst`,
-section 1.1).
+per tile and 51,700 for the top, 276,400 as placed. The estimate counted
+neither the inverter behind every scan flop (the kit's scan flop has only
+an inverted output) nor the registers that the 891 ps period needs in the
+merge tree and the readout. No logic was added or removed to move the
+count (`doc/plan.rst`, section 1.1).
 
 Power is taken over the workload run's crossings and readout, and each
 tile counts at its own run's figure. The `drc` check runs the deck on 224
-of the die's 1,120 windows, and the 380,224 markers in rules that stock
+of the top's 1,120 windows, and the 377,956 markers in rules that stock
 blocks break too are not judged by the command. The run records are in
 `runs/README.rst`, and the sign-off history in `runs/status_history.rst`.
 
-## Release Run
+## Release 1.0
 
-The release run is one `make signoff` from a clean checkout into an
-empty build folder. It has not been made. Run 41 made every part of it on
-one build folder and passed at both levels, with every project check
-passing and every bad input failing, in 24 min for the tile, 144 min for
-the tile's sign-off beside the top's back end, 40 min for the top's
-sign-off beside flat timing and the checks, and 10 min for the bad inputs
-and the hand-off. Its figures are those above.
+Release 1.0 is commit `1c613b6`. One `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of it, into an empty build folder, ended with exit
+status 0 after 3 h 07 min on the 15-core machine, with no process above
+27.6 GB (`runs/make_signoff_run45.txt`). It read:
+
+    SIGNOFF PASS ttag_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ttag_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+`goals` (the die outlines) passed at both levels, every project check
+passed on the final databases (reset, scan shift of both levels, SLVT
+share, tile and top floorplan, unit table, clock latency, flat timing at
+SS and FF), and every bad input failed. `make handoff` in the same run
+wrote the views of both levels (`runs/ttag_handoff_manifest.txt`), and
+`runs/signoff.csv` holds the figures that it recorded. The commits after
+`1c613b6` add records, documents and `scripts/run_record.py` only, and
+change no RTL, constraint, flow or sign-off file.
+
+The items below stay open in this release.
+
+| Item | Figure | Reason |
+|---|---|---|
+| Cell count | 276,524 as placed against about 210,000 | scan inverters and the registers of the 891 ps period; the planned size is set to the measured one |
+| H-tree wire rule | triple width (96 nm) on M6 and M7 | the plan asks double width, which the deck forbids where a wire ends or turns |
+| Top hold margin | +6.028 ps at FF (+6.0 ps flat) | passes; 2.8 ps less than run 41's layout after the global route changed |
+| DRC coverage | top 224 of 1,120 windows, tile 36 of 77; 377,956 and 21,064 markers in stock-broken rules not judged | the sign-off command's sampling and its stock-rule list |
+| LVS | metal and vias traced to the cells' pins, no devices | the kit has no LVS deck |
+| Antenna | not checked | the kit has no antenna rules |
+| SRAM model | typical view at every corner, empty layout | timing, power and IR drop that touch a macro are estimates |
+| Equivalence | `scan_en` = 0 only; 61 of 25,451 top compare points rest on 20,000 random cycles | the sign-off command's method at this size |
+| Coverage, top | 99.67% of lines, 99.48% of branches | `rtl/top/readout.sv` lines 83 and 84 not reached by the testbench |
+| Mutant survivors | top 4 of 30 and 2 of 20 in control; tile 1 of 30 and 3 of 20 | no test of the testbench catches them yet; listed in `runs/ttag_top_signoff_run45.txt` |
+| Hand-off constraints | mode files source `constraints/` from the repository's root and `/opt/signoff/sdc.tcl` | the chip must resolve both paths (`doc/integration.rst`, section 1.7) |
+| Top LEF | M9 open between the supply straps | the chip needs its own routing blockage there |
 
 ## Status
 
 Closed:
 
-- Both levels read SIGNOFF PASS on run 41, `goals` (the die outlines)
-  included, and every project check passed on the routed databases.
+- Both levels read SIGNOFF PASS in one `make signoff` from a clean
+  checkout (the release run), `goals` included, and every project check
+  passed on the routed databases.
 - `scan_en` is timed in the shift mode at the 100 MHz test clock at both
   levels, and the tile's views carry its arcs to the top.
-- Stages are reused by content, and a new clone over run 41's build
-  folder lists no flow stage (`runs/stage_reuse_run41.txt`).
+- Stages are reused by content, and the pinned thread counts rebuilt the
+  tile's final database and the top's tree database byte for byte.
 - The RTL is frozen at `0f07cb0`.
 
-Open:
-
-- The design counts as signed off only when one `make signoff` from a
-  clean checkout gives SIGNOFF PASS at both levels and the project's
-  checks pass. That run has not been made.
-- The top's global route keeps half of M2 since run 41 (Both Levels,
-  Eleventh Run, section 5), which cut the router's first-iteration
-  violations from 42,403 to 32,827 in a trial. The whole route with it
-  is not measured, so the release run's top layout and figures can
-  differ from run 41's.
-- The trunk and H-tree carry triple width where the plan asks for double,
-  which the deck forbids where a wire ends or turns.
+Open: the items of Release 1.0 above.
 
 ## Tools
 
