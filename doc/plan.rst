@@ -46,7 +46,7 @@ inverted output, so every flop whose value is used true drives an inverter.
 No logic is added or removed to move the count. The sizes are listed below.
 
 =============  ============  ===================  ==============  ======
-Level          Estimate      Planned, as placed   Eleventh run    Copies
+Level          Estimate      Planned, as placed   Release run     Copies
 =============  ============  ===================  ==============  ======
 ttag_tile      24,000        28,100               28,087          8
 ttag_top       18,000        51,700               51,828          1
@@ -54,12 +54,12 @@ placed total   210,000       276,400              276,524
 =============  ============  ===================  ==============  ======
 
 The planned size was set from a placed tile of 28,087 cells and a placed top
-of 51,723 (runs 4 and 10 of the Run Table). The tile of the eleventh run's
-placement has the same count, and its top holds 105 cells more, 51,828, so
-its placed total is 276,524.
+of 51,723 (runs 4 and 10 of the Run Table). The release run's placement,
+which equals the eleventh run's, has the same tile count, and its top holds
+105 cells more, 51,828, so its placed total is 276,524.
 
 The estimate was made per level and not per unit, so in the tables below only
-the totals have a planned figure. The cells of the tile in the eleventh run's
+the totals have a planned figure. The cells of the tile in the release run's
 placement (``build/ttag_tile/3_3_placed.odb``) are listed below by unit.
 Cells exclude the 948 tap cells. SLVT cells are those whose master ends in
 ``_SL``.
@@ -128,7 +128,10 @@ fits in one. The top holds 29 clock gates, 18 of them in the merge tree.
 Over the placed total, 30,751 cells are inverters behind flops (3,159 in each
 tile and 5,479 in the top). The tables are printed by
 ``scripts/unit_cells.py`` (``make check-units``, which reads the routed
-databases unless told otherwise).
+databases unless told otherwise). On the release run's routed databases it
+counts 32,658 cells, 2,561 inverters behind flops and 4,851 SLVT cells in
+the tile, and 58,027 cells, 4,870 inverters and 13,390 SLVT cells in the
+top, after the tree, the repairs and the ECO.
 
 2. Clocks
 =========
