@@ -14,25 +14,27 @@ trigger objects leave on the east edge, and the Level-1 accept and readout
 ports sit on the north edge. The core clock enters at the southwest corner.
 Signals are routed on M1 to M7 inside the block, and M8 and M9 carry power.
 
-The figures below are those of run 41, the GDS stage of the eleventh top
-run (runs 39 to 41), whose whole sign-off run reads
-``SIGNOFF PASS ttag_top: 29 passed`` with +5.619 ps of setup slack at SS
-and +8.853 ps of hold slack at FF (Both Levels, Eleventh Run, section 4).
-The tile in the same hand-off is run 38, built again from synthesis in the
-same run, whose sign-off run reads ``SIGNOFF PASS ttag_tile: 27 passed``
-with +103.4 ps and +16.3 ps. The gate-level workload runs of the top's
-sign-off run on the final netlist give 28 cycles and 220 triplets per
-crossing, and a constant latency of 62 core cycles from a crossing's
-first beat to its trigger object (``latency_cycles`` 62,
-``max_latency_cycles`` 62).
+The figures below are those of the release run, one ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of ``1c613b6`` into an empty
+build folder, which built both levels from synthesis in 3 h 07 min. Its
+top is run 45, the GDS stage of runs 43 to 45, and the top's sign-off run
+reads ``SIGNOFF PASS ttag_top: 29 passed`` with +5.814 ps of setup slack
+at SS and +6.028 ps of hold slack at FF. Its tile is run 42, whose
+database is identical to that of run 38, and the tile's sign-off run reads
+``SIGNOFF PASS ttag_tile: 27 passed`` with +103.4 ps and +16.3 ps. The
+gate-level workload runs of the top's sign-off run on the final netlist
+give 28 cycles and 220 triplets per crossing, and a constant latency of
+62 core cycles from a crossing's first beat to its trigger object
+(``latency_cycles`` 62, ``max_latency_cycles`` 62).
 
-Both levels were built in the phases of ``make signoff`` on one build
-folder, each stage being reused only while the content signature of its
-inputs is unchanged. They were not built by one ``make signoff`` from a
-clean checkout. That release run has not been made, and its figures will
-replace those in the tables. After run 41 the top's global route was set
-to keep half of M2 for pin access (``groute_m2_adjustment`` 0.5), so the
-release run's top layout and figures will differ from run 41's.
+The release run is the first to route the whole top with half of M2 kept
+from the global router for the cells' pin access (``groute_m2_adjustment``
+0.5). Its top placement and clock tree are identical to those of run 41,
+and the layout differs from the global route on. The detailed route took
+4,951 s against 5,970 s in run 41, and its first iteration left 32,827
+violations against 42,403 (Both Levels, Eleventh Run, sections 2 and 3).
+The setup slack moved from +5.619 ps to +5.814 ps and the hold slack from
++8.853 ps to +6.028 ps.
 
 1. Views
 ========
@@ -43,21 +45,21 @@ release run's top layout and figures will differ from run 41's.
 ``make handoff`` copies the views of both levels into ``build/handoff``,
 writes their SHA-256 sums into ``build/handoff/MANIFEST.sha256`` and
 records the sizes and sums in ``runs/ttag_handoff_manifest.txt``. The
-files of the top are listed below with their sizes in run 41's hand-off.
-The tile's views (``ttag_tile/``) are of the same kinds, with one SPEF for
-both corners.
+files of the top are listed below with their sizes in the release run's
+hand-off. The tile's views (``ttag_tile/``) are of the same kinds, with one
+SPEF for both corners.
 
 ================================  ============  ======================================
 File in ``ttag_top/``             Bytes         Contents
 ================================  ============  ======================================
-``ttag_top.gds``                  175,688,524   layout, tiles and cells merged in
-``ttag_top.lef``                  114,643       abstract for the chip's router
-``ttag_top_slow.lib``             249,255       timing view, SS
-``ttag_top_typical.lib``          248,943       timing view, TT
-``ttag_top_fast.lib``             248,733       timing view, FF
-``ttag_top.v``                    13,917,171    final netlist, hierarchical
-``ttag_top_slow.spef``            131,593,394   parasitics, slow corner
-``ttag_top_fast.spef``            131,593,394   parasitics, fast corner
+``ttag_top.gds``                  169,685,296   layout, tiles and cells merged in
+``ttag_top.lef``                  112,064       abstract for the chip's router
+``ttag_top_slow.lib``             249,249       timing view, SS
+``ttag_top_typical.lib``          248,946       timing view, TT
+``ttag_top_fast.lib``             248,726       timing view, FF
+``ttag_top.v``                    13,715,822    final netlist, hierarchical
+``ttag_top_slow.spef``            122,886,001   parasitics, slow corner
+``ttag_top_fast.spef``            122,886,001   parasitics, fast corner
 ``sdc/ttag_top.*.sdc``            439 to 3,189  constraints by mode (section 1.7)
 ================================  ============  ======================================
 
@@ -88,7 +90,7 @@ The abstract holds the items below.
 Item                Contents
 ==================  =========================================================
 signal pins         299, on the edges of section 2.1 (west and east on M4
-                    and M6, north and south on M5 and M7). In run 41's
+                    and M6, north and south on M5 and M7). In run 45's
                     abstract 175 pins were joined on M4, 100 on M5 and 24
                     on M7.
 supply pins         ``VDD`` and ``VSS``, each holding the 55 M9 straps of
@@ -104,11 +106,11 @@ with every via, as the geometry of that rail's pin. The chip's supply
 connects at the M9 straps only, under the bumps of section 7.2, and the
 obstructions already cover the layers below. After the slow view session
 (``flow/top/backend.mk``) ``scripts/supply_pins_lef.py`` therefore rewrites
-the LEF with the M9 shapes of the supply pins alone. In run 41 it kept 110
-shapes on M9 for the two supply pins and dropped 307,411 shapes and vias
-on the other layers, so the LEF is 114,643 bytes against 16,915,308 in
-run 37. The script fails when it finds no supply pin, no M9 shape, or a
-line in a supply pin that it does not understand.
+the LEF with the M9 shapes of the supply pins alone. In run 45 it kept 110
+shapes on M9 for the two supply pins, 55 for each rail, and dropped
+307,411 shapes and vias on the other layers, so the LEF is 112,064 bytes
+against 16,915,308 in run 37. The script fails when it finds no supply pin, no
+M9 shape, or a line in a supply pin that it does not understand.
 
 ``write_abstract.tcl`` finds the gaps between the top layer's straps from
 their y extents, which suits the tile's horizontal M6 straps. The top's M9
@@ -131,7 +133,7 @@ not add that insertion again as latency on the block's clock pins.
 
 The views are written without a driving cell on the inputs, because its
 delay would enter every arc. The typical view is timed on the slow corner's
-SPEF, which is the same extraction (section 1.6). Run 41's views were
+SPEF, which is the same extraction (section 1.6). Run 45's views were
 written with no exception on ``scan_en``, so they carry the setup and hold
 arcs of its registers against the clock pins. The ``scan_en`` arcs of the
 slow view are listed below, each the larger of rise and fall.
@@ -139,8 +141,8 @@ slow view are listed below, each the larger of rise and fall.
 ===========  ============  ============
 Arc          ``clk``       ``ring_clk``
 ===========  ============  ============
-setup        3,829.8 ps    3,876.4 ps
-hold         308.6 ps      -354.0 ps
+setup        3,791.7 ps    3,854.5 ps
+hold         304.7 ps      -343.0 ps
 ===========  ============  ============
 
 The 10 ns test clock meets these arcs, and the 891 ps period cannot. The
@@ -158,8 +160,8 @@ The hand-off netlists of both levels are written without taps, fill and
 decap. These cells have no Liberty view and no logic, and the GDS holds them.
 Both finish stages take the masters that match ``TAPCELL_*``, ``FILLER*``
 and ``DECAP*`` from the database's libraries and pass them to
-``write_verilog -remove_cells``. Run 41's netlists hold none of these cells
-at either level, and flat timing of run 41 read 320,609 leaf cells, every
+``write_verilog -remove_cells``. The netlists of runs 42 and 45 hold none
+of these cells, and flat timing of run 45 read 319,297 leaf cells, every
 one with a Liberty view, and left none out.
 
 1.6 Parasitics
@@ -168,7 +170,7 @@ one with a Liberty view, and left none out.
 The kit has one set of extraction rules, so one extraction serves the slow
 and the fast corner. The top's finish stage writes that extraction twice,
 as ``ttag_top_slow.spef`` and ``ttag_top_fast.spef``, and the tile writes
-it once, as ``ttag_tile.spef``. The sign-off runs of runs 38 and 41 note
+it once, as ``ttag_tile.spef``. The sign-off runs of runs 42 and 45 note
 the same (one set of RC rules serves the slow and the fast corner). For
 flat timing the tile's SPEF is read once for each instance with
 ``read_spef -path``.
@@ -214,13 +216,13 @@ gives the reference pin of every budget (section 2.2).
 ``build/handoff/MANIFEST.sha256`` lists the 32 files of the hand-off, 16
 of each level, with their SHA-256 sums, and leaves itself out. The same
 sums and each file's size are in ``runs/ttag_handoff_manifest.txt``, which
-holds run 41's hand-off. The files are checked with::
+holds the release run's hand-off. The files are checked with::
 
    cd build/handoff && sha256sum -c MANIFEST.sha256
 
-All 32 files of run 41's hand-off match their sums. Its SDC files are the
-current constraints of both levels, with ``scan_en`` free in the shift
-mode.
+All 32 files of the release run's hand-off match their sums. Its SDC files
+are the current constraints of both levels, with ``scan_en`` free in the
+shift mode.
 
 2. Pins and Port Budgets
 ========================
@@ -240,7 +242,7 @@ east     ``trig_out_*``                        65     M4, M6  height of the spin
 north    ``l1a_*``, ``ro_*``                   80     M5, M7  over the west strip
 south    ``clk``                               1      M5, M7  mouth of the first SRAM
                                                               channel, 21.1 um from the
-                                                              die's west edge in run 41
+                                                              die's west edge in run 45
 south    ``rst_n``, ``ring_*``, ``scan_en``,   12     M5, M7  west half of the west strip
          ``scan_in`` and ``scan_out`` [0:1]
 south    ``scan_in`` and ``scan_out`` of the   32     M5, M7  channel west of each tile
@@ -303,14 +305,14 @@ A trunk of ``BUFx16f`` repeaters at most 150 um apart runs north on M7 and
 east along the spine on M6 to its centre, and a two-level H-tree on M6
 reaches four column taps and a fifth tap for the SRAM strip. The trunk and
 branch nets carry a rule of three times the minimum width (96 nm) and twice
-the minimum spacing. In run 41's routed layout 92.0 to 99.7% of each trunk
+the minimum spacing. In run 45's routed layout 91.1 to 99.9% of each trunk
 and branch net lies on M6 and M7.
 
 3.2 Insertion delay
 -------------------
 
 The clock arrival at the registers of the hierarchy, from the ``clk`` pin,
-is listed below for run 41, routed and extracted (``make top-latency``).
+is listed below for run 45, routed and extracted (``make top-latency``).
 The top's registers are taken at their own arrival, and the tiles'
 registers at their pin's arrival plus the shortest and longest insertion of
 the tile's view.
@@ -319,21 +321,21 @@ the tile's view.
 Corner     Top min (ps)  Top max (ps)  Tile min      Tile max      Spread (ps)
                                        (ps)          (ps)
 =========  ============  ============  ============  ============  ============
-SS         492.9         554.0         502.0         556.9         64.1
-TT         395.7         446.6         393.0         438.1         53.6
-FF         327.7         386.3         329.8         371.1         58.6
+SS         483.2         557.4         507.8         559.8         76.6
+TT         389.7         432.8         398.4         440.8         51.1
+FF         333.1         366.6         334.8         373.4         40.3
 =========  ============  ============  ============  ============  ============
 
 The spread limit through the hierarchy is 100 ps. The sign-off run of run
-41 passed its ``clocks`` check (24 of 24 items, port skew and clock-pin
+45 passed its ``clocks`` check (24 of 24 items, port skew and clock-pin
 slew included). The same check puts the mean arrival of ``ring_clk`` at
-the top's 28 ring registers at 496.7 ps at SS, 376.7 ps at TT and 309.4 ps
-at FF, with none of them more than 0.8 ps from that mean.
+the top's 28 ring registers at 497.5 ps at SS, 377.3 ps at TT and 309.9 ps
+at FF, with none of them more than 0.85 ps from that mean.
 
 3.3 Latency per tile
 --------------------
 
-The latency of each tile's registers is listed below for run 41. It is the
+The latency of each tile's registers is listed below for run 45. It is the
 propagated latency from the ``clk`` pin to the tile's pin, plus the largest
 internal insertion of the tile's view (161.2 ps at SS, 119.2 ps at TT and
 96.4 ps at FF), against the cap of 590 ps.
@@ -342,18 +344,18 @@ internal insertion of the tile's view (161.2 ps at SS, 119.2 ps at TT and
 Tile       SS pin      SS total    TT pin      TT total    FF pin      FF total
            (ps)        (ps)        (ps)        (ps)        (ps)        (ps)
 =========  ==========  ==========  ==========  ==========  ==========  ==========
-u_tile0    390.4       551.6       313.7       433.0       269.3       365.7
-u_tile1    378.3       539.6       299.4       418.6       253.6       350.0
-u_tile2    389.8       551.0       308.9       428.1       261.9       358.3
-u_tile3    383.0       544.3       301.9       421.1       254.6       350.9
-u_tile4    395.7       556.9       318.9       438.1       274.7       371.1
-u_tile5    379.2       540.4       300.3       419.5       254.5       350.9
-u_tile6    389.8       551.0       308.9       428.1       262.0       358.4
-u_tile7    383.3       544.5       302.1       421.3       254.7       351.1
+u_tile0    393.5       554.7       316.7       435.9       272.1       368.5
+u_tile1    384.2       545.4       304.9       424.1       258.6       355.0
+u_tile2    394.8       556.0       313.2       432.4       265.8       362.2
+u_tile3    390.3       551.5       307.9       427.2       259.8       356.2
+u_tile4    398.6       559.8       321.5       440.8       277.0       373.4
+u_tile5    384.7       546.0       305.4       424.7       259.2       355.6
+u_tile6    393.9       555.1       312.2       431.5       265.0       361.3
+u_tile7    392.1       553.4       309.7       428.9       261.4       357.8
 =========  ==========  ==========  ==========  ==========  ==========  ==========
 
-Every tile passes at every corner. The top put 7 of its 1,842 hold buffers
-at the tiles' pins in run 41, two at ``u_tile0``, four at ``u_tile4`` and
+Every tile passes at every corner. The top put 7 of its 1,609 hold buffers
+at the tiles' pins in run 45, two at ``u_tile0``, four at ``u_tile4`` and
 one at ``u_tile7``.
 
 3.4 Clock root
@@ -373,23 +375,23 @@ driver                      at least the strength of ``BUFx4_ASAP7_75t_L``,
 uncertainty                 27 ps setup and 8 ps hold were signed off, and
                             jitter at the pin beyond these is not covered
 chip registers on the       clocked at the ``clk`` pin's arrival plus the
-top's ports                 top's mean register arrival, which was 494.3 ps
-                            at SS, 387.7 ps at TT and 326.5 ps at FF in run
-                            41, and none of the 259 port registers lies
-                            further from it than 21.8, 28.4 and 32.7 ps
+top's ports                 top's mean register arrival, which was 494.8 ps
+                            at SS, 387.8 ps at TT and 326.4 ps at FF in run
+                            45, and none of the 259 port registers lies
+                            further from it than 27.4, 13.5 and 12.4 ps
                             respectively
 clock-pin load              ``clk`` 2.52, 2.70 and 2.98 fF and ``ring_clk``
-                            4.63, 4.83 and 5.13 fF at SS, TT and FF, in run
-                            41's timing views
+                            4.59, 4.79 and 5.09 fF at SS, TT and FF, in run
+                            45's timing views
 ==========================  ===================================================
 
 The 590 ps cap and the 100 ps spread count from the ``clk`` pin, and the
 chip's own latency to the pin comes on top of them. The reference register
 of the port budgets (section 2.2) is the register nearest the mean arrival
 in each timing session, so it can change from one session to the next.
-Run 41's flat timing took ``u_tile7/u_pair_ik/high_sum_4[4]`` at SS and
-``u_tile2/jet1_0[15]`` at FF, and the arrival of the reference register
-itself is not recorded.
+Run 45's flat timing took ``u_tile1/u_feature/m2_w_delay[3][11]`` at SS
+and ``u_tile6/jet1_0[4]`` at FF for ``clk``, and the arrival of the
+reference register itself is not recorded.
 
 4. Resets
 =========
@@ -488,7 +490,7 @@ read-back shifts RING_LEN bits again with ``ring_out`` looped to
 Scan is full and mux-based. Every flop is an ``SDFH`` scan flop, whose only
 output is inverted, and no chain mixes clocks, so there is no lockup latch.
 The 18 chains are listed below with the lengths that ``make
-check-scan-top`` traced in run 41's final netlists, where all of them
+check-scan-top`` traced in run 45's final netlists, where all of them
 shifted with 0 mismatches. A pattern through a chain of odd length comes
 out inverted.
 
@@ -515,30 +517,31 @@ capture, and lowers ``scan_en`` for capture. The shift mode of both levels
 times both clocks at 10 ns with ``scan_en`` free, from the port's 300 ps
 budget on ``clk``, so its tree to every ``SE`` pin, clock-gate test enable
 and tile pin is checked for setup and hold at SS and FF. The same mode
-times capture at the test clock. The shift-mode figures of runs 38 and 41
+times capture at the test clock. The shift-mode figures of runs 42 and 45
 are listed below.
 
 =============================  =====  ============  ====================================
 Figure                         Level  Slack         Source
 =============================  =====  ============  ====================================
-worst setup at SS              tile   +3,117.5 ps   run 38 sign-off, from ``scan_en``
-worst hold at FF               tile   +16.3 ps      run 38 sign-off, from ``scan_en``
-worst setup at SS              top    +211.9 ps     run 41 sign-off
-worst hold at FF               top    +8.853 ps     run 41 sign-off
-``scan_en`` setup at SS        flat   +5,036.4 ps   run 41 flat timing
-``scan_en`` hold at FF         flat   +37.8 ps      run 41 flat timing
+worst setup at SS              tile   +3,117.5 ps   run 42 sign-off, from ``scan_en``
+worst hold at FF               tile   +16.3 ps      run 42 sign-off, from ``scan_en``
+worst setup at SS              top    +215.2 ps     run 45 sign-off
+worst hold at FF               top    +6.028 ps     run 45 sign-off
+``scan_en`` setup at SS        flat   +5,055.5 ps   run 45 flat timing
+``scan_en`` hold at FF         flat   +44.2 ps      run 45 flat timing
 =============================  =====  ============  ====================================
 
 The top's worst setup path in the shift mode runs from the ``ORBIT``
 register ``u_ring_top/orbit[0]`` into the readout and does not start at
 ``scan_en``. Flat timing ends the worst ``scan_en`` paths at the ``SE``
 pins of ``u_tile7/u_ring/tree_config[420]`` (setup) and
-``u_readout/u_hold_fifo/g_entry[1].entry_bits[159]`` (hold). The top's
-``scan_en`` tree is a chain of about 45 buffers, which the global-route
-repair built for slew, and it reaches ``u_tile7`` 3.7 ns after the port at
-SS (Both Levels, Eleventh Run, section 5). The setup arc of ``scan_en`` in
-the timing views (section 1.4) includes the delay of this chain. The
-equivalence and RTL checks of run 41 compared the netlists with
+``u_readout/u_hold_fifo/g_entry[1].entry_bits[155]`` (hold). In run 45
+the top's ``scan_en`` tree reaches ``u_tile7`` through a chain of 50
+buffers, of which 43 were inserted by the placement's repair, one is the
+input buffer and six are hold buffers. Its falling edge arrives at that
+pin 3.7 ns after the port at SS with the 5% late derate. The setup arc of
+``scan_en`` in the timing views (section 1.4) includes the delay of this
+chain. The equivalence and RTL checks of run 45 compared the netlists with
 ``scan_en`` = 0 only, and its crossing search took ``scan_en`` as 0, so the
 scan paths were not searched.
 
@@ -585,19 +588,19 @@ figures are listed below.
 =================  =========  ================  =====================================
 Figure             Limit      Measured          Run
 =================  =========  ================  =====================================
-drop, top grid     2%         1.42% (9.9 mV)    run 41, sign-off ``ir`` check, VSS
-                              1.04% (7.3 mV)    run 41, sign-off ``ir`` check, VDD
-drop, tile grid    1%         0.22% (1.55 mV)   run 38, sign-off ``ir`` check, VSS
-                              0.22% (1.52 mV)   run 38, sign-off ``ir`` check, VDD
-power, top         none       168.0 mW          run 41, sign-off ``power`` check
-power, one tile    none       15.34 mW          run 38, sign-off ``power`` check
+drop, top grid     2%         1.41% (9.9 mV)    run 45, sign-off ``ir`` check, VSS
+                              0.77% (5.39 mV)   run 45, sign-off ``ir`` check, VDD
+drop, tile grid    1%         0.22% (1.55 mV)   run 42, sign-off ``ir`` check, VSS
+                              0.22% (1.52 mV)   run 42, sign-off ``ir`` check, VDD
+power, top         none       167.9 mW          run 45, sign-off ``power`` check
+power, one tile    none       15.34 mW          run 42, sign-off ``power`` check
 =================  =========  ================  =====================================
 
 The power is taken over the workload testbench run's traffic, from
 242,267 ns to 243,956 ns (1,689 ns), which leaves out the ring load, during
 which the core clock is stopped. The activity comes from a run without cell
 delays, so glitch power is left out. Each tile counts with the 15.34 mW of
-run 38, and each macro with what its Liberty view and the sign-off
+run 42, and each macro with what its Liberty view and the sign-off
 configuration's 2 mW state, so the figure is an estimate.
 
 8. SRAM Model
@@ -615,48 +618,43 @@ with its own views at every corner.
 9. Open Items and Limitations
 =============================
 
-The items below are open or limit what the figures of run 41 cover.
+The items below are open or limit what the figures of the release run
+cover.
 
 ==========================================  ==========================================  ============
 Item                                        Figure                                      Run
 ==========================================  ==========================================  ============
-``make signoff`` from a clean checkout in   not run. Run 41 ran its phases one by one   run 41
-one invocation                              on one build folder (top detailed route
-                                            alone 5,970 s).
-Top global route with half of M2 kept       set after run 41 and not yet run through    release run
-                                            the whole route, so the top's layout and
-                                            figures will change
-Cell count                                  276,524 as placed against the estimate of   run 41
+Cell count                                  276,524 as placed against the estimate of   release run
                                             about 210,000. The plan sets the planned
                                             size at the measured 276,400
                                             (Minicoy-TTAG Implementation Plan,
                                             section 1.1).
-H-tree rule                                 triple width (96 nm) where the plan asks    run 41
+H-tree rule                                 triple width (96 nm) where the plan asks    run 45
                                             double, which the deck forbids where a
                                             wire ends or turns
-DRC coverage                                top 224 of 1,120 windows, with 380,224      runs 38, 41
+DRC coverage                                top 224 of 1,120 windows, with 377,956      runs 42, 45
                                             markers in 17 rules that stock blocks
                                             break too not judged, tile 36 of 77
                                             windows and 21,064 markers in 15 rules
-LVS                                         metal and vias traced to the cells' pins    run 41
+LVS                                         metal and vias traced to the cells' pins    run 45
                                             with no device extraction (the kit has no
                                             deck), tiles not checked inside
-Antenna                                     not checked, the kit has no antenna rules   run 41
-Non-default rule spacing                    trunk and branch nets held to the LEF's     run 41
+Antenna                                     not checked, the kit has no antenna rules   run 45
+Non-default rule spacing                    trunk and branch nets held to the LEF's     run 45
                                             spacing, not to the rule's double spacing
-Equivalence                                 ``scan_en`` = 0 only, and 61 of 25,451      run 41
+Equivalence                                 ``scan_en`` = 0 only, and 61 of 25,451      run 45
                                             compare points rest on 20,000 random
                                             cycles
-Clock-domain crossings                      those inside ``ttag_tile`` not seen, and    run 41
+Clock-domain crossings                      those inside ``ttag_tile`` not seen, and    run 45
                                             the scan paths not searched
-Macros                                      typical view only and empty layout, so      run 41
+Macros                                      typical view only and empty layout, so      run 45
                                             estimates (section 8)
-Power                                       168.0 mW without glitch power               run 41
-Parasitics                                  one extraction for SS and FF                run 41
-Top LEF                                     M9 open between the supply straps, so the   run 41
+Power                                       167.9 mW without glitch power               run 45
+Parasitics                                  one extraction for SS and FF                run 45
+Top LEF                                     M9 open between the supply straps, so the   run 45
                                             chip needs its own blockage there
-Constraint files                            paths from the repository's root, and       run 41
+Constraint files                            paths from the repository's root, and       run 45
                                             ``/opt/signoff/sdc.tcl`` required
-Reference register of the port budgets      chosen in each session, its arrival not     run 41
+Reference register of the port budgets      chosen in each session, its arrival not     run 45
                                             recorded
 ==========================================  ==========================================  ============
