@@ -195,9 +195,11 @@ kept; the region count is ``scripts/drc_regions.py``.
 6. Noted
 ========
 
-- The top's ``scan_en`` tree is a chain of about 45 buffers, built by the
-  global-route repair for slew, and reaches ``u_tile7`` 3.7 ns after the
-  port at SS. It meets the 10 ns test clock with 5 ns to spare.
+- The top's ``scan_en`` tree is a chain of about 45 buffers, and reaches
+  ``u_tile7`` 3.7 ns after the port at SS. It meets the 10 ns test clock
+  with 5 ns to spare. The release run, whose placement equals this run's,
+  shows that the placement's repair builds the chain, not the global
+  route's (integration notes, section 6.2).
 - The detailed route is still most of the run (5,970 s), and the change
   of section 5 is not yet measured over a whole route.
 - These figures come from a build run in phases over one build folder,
