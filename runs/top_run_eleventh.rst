@@ -199,7 +199,7 @@ kept; the region count is ``scripts/drc_regions.py``.
   ``u_tile7`` 3.7 ns after the port at SS. It meets the 10 ns test clock
   with 5 ns to spare. The release run, whose placement equals this run's,
   shows that the placement's repair builds the chain, not the global
-  route's (integration notes, section 6.2).
+  route's (Minicoy-TTAG Integration Notes, section 6.2).
 - The detailed route is still most of the run (5,970 s), and the change
   of section 5 is not yet measured over a whole route.
 - These figures come from a build run in phases over one build folder,
