@@ -72,7 +72,10 @@ workload       workload    64 back-to-back crossings with IDs wrapping from 3563
 errors         errors      Missing beats and early first beats with their beats 1 and
                            2, then stray beats just after a beat 2, alone, and one
                            cycle before a first beat, with random ``ro_ready``
-sparse         sparse      Few jets, empty candidate entries, no disjoint pair
+sparse         sparse,     Few jets, empty candidate entries, no disjoint pair. The
+               carry       carry case, after a ring reload, sets tile 0 thresholds
+                           one below ``m2_ik`` where a carry of the pair-mass
+                           product into bit 6 decides the value
 ties           ties,       Equal scores settled by key, with one triplet or two; the
                ties_two,   ring is reloaded between the cases. The stress case adds
                stress      clustered jets with small and large pair masses, heavy
@@ -190,6 +193,7 @@ Requests without written flags (previous readout)    errors, readout, collide, r
 Written flag of address 173 set by every write       rst_core
 Tile 4 triplet mass sum loses bit 6 of ``m2_ij``     ties
 Tile 7 best four inverted for unequal scores         ties
+Tile 0 ``m2_ik`` product loses its carry into bit 6  sparse
 ===================================================  ===================================
 
 The beat rules were also checked from the other side, with the scoreboard's

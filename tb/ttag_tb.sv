@@ -782,6 +782,12 @@ module ttag_tb;
     if (count_drop - drops != 3) fail($sformatf("%0d stray beats counted, expected 3", count_drop - drops));
   endtask
 
+  task automatic run_sparse();
+    run_data("sparse");
+    reload("carry");
+    play_data_case(6);
+  endtask
+
   task automatic run_ties();
     start_up("ties");
     play_data_case(6);
@@ -1195,7 +1201,7 @@ module ttag_tb;
     case (test_name)
       "workload": run_workload();
       "errors":   run_errors();
-      "sparse":   run_data("sparse");
+      "sparse":   run_sparse();
       "ties":     run_ties();
       "readout":  run_readout();
       "orbit":    run_orbit();
