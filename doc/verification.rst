@@ -201,3 +201,49 @@ rule altered and the RTL unchanged. Stray beats left uncounted failed
 ``errors`` on three objects' ``err_drop``. Beats after a first beat discarded
 while ``cfg_ready`` is low counted as stray failed ``rst_ring`` and
 ``ring_busy``.
+
+6. Surviving Mutants
+====================
+
+The sign-off command's ``mutants`` check passes at both levels, but some
+mutants survive the testbench. Before the ``carry`` case was added, the
+release run's top check caught 26 of 30 mutants and 18 of 20 in the
+control set, and its tile check 29 of 30 and 17 of 20. The ``carry`` case
+catches the tile's survivor 28 in ``sparse``, and a run of the tile's
+``lock``, ``design``, ``bench`` and ``mutants`` checks on that testbench
+caught 30 of 30 and 17 of 20. The survivors left are listed below.
+
+Each was simulated with every output traced at every core edge, valid or
+not, in all ten runs and in an extra reset stimulus, and none changed an
+output. The reasons are an analysis of the RTL and not a proof, and the
+reset survivor rests on simulation alone.
+
+======  =======  ==================================  ==============================================
+Level   No.      Mutant                              Why no test of the specification sees it
+======  =======  ==================================  ==============================================
+top     0        bit 2114 of ``KEYS`` inverted in    that entry (176) belongs to no triplet that
+                 ``u_tile6``                         tile 6 is given, since tile t only receives
+                                                     indices ``{slot, t}``
+top     22       ``rst_sample & rst_delay1`` stuck   releases the top's reset at R + 2 and R + 3
+                 at 1 in ``reset_ctrl``              after a reset of one or two cycles, and the
+                                                     top is reset again at R + 4; resets of one
+                                                     and two cycles at all 28 offsets from a
+                                                     record write, with beats and L1As every cycle
+                                                     from R - 2 to R + 5, changed no output
+top     25       ``CLK`` inverted at column 3's      the register captures the same value half a
+                 output clock gate                   cycle early, and nothing reads it before its
+                                                     valid flag rises at the next rising edge
+top     31       ``stage1_partner[41]`` stuck at 0   that bit of the partner position is always 0,
+                                                     because a partner lies above its triplet
+top     99       tile 3's ``cand_valid`` stuck at 0  column 3 loads on tile 3's or tile 7's valid,
+                 (control)                           and all tiles raise it at the same edge
+top     100      tile 7's ``above_previous[1]``      only the valid bit changes, and entry 0 is
+                 stuck at 1 (control)                already valid whenever that branch is taken
+tile    95       ``valid_pipe`` not reset (control)  stale entries leave within 16 cycles of the
+                                                     reset, and the next crossing's first slot
+                                                     arrives at least 23 cycles after it and
+                                                     restarts the list
+tile    96,      key tie-break of ``best4`` stuck    a tile inserts its triplets in rising key
+        109      (control)                           order and restarts the list every crossing,
+                                                     so the key comparison never decides
+======  =======  ==================================  ==============================================

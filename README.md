@@ -75,8 +75,11 @@ share, tile and top floorplan, unit table, clock latency, flat timing at
 SS and FF), and every bad input failed. `make handoff` in the same run
 wrote the views of both levels (`runs/ttag_handoff_manifest.txt`), and
 `runs/signoff.csv` holds the figures that it recorded. The commits after
-`1c613b6` add records, documents and `scripts/run_record.py` only, and
-change no RTL, constraint, flow or sign-off file.
+`1c613b6` change no RTL, constraint, flow or sign-off file. They add
+records, documents and `scripts/run_record.py`, and one testbench case
+(`carry`, in the `sparse` run) that catches one of the tile's surviving
+mutants. The release run's `bench`, `coverage` and `mutants` figures are
+those of the testbench at `1c613b6`.
 
 The items below stay open in this release.
 
@@ -91,7 +94,7 @@ The items below stay open in this release.
 | SRAM model | typical view at every corner, empty layout | timing, power and IR drop that touch a macro are estimates |
 | Equivalence | `scan_en` = 0 only; 61 of 25,451 top compare points rest on 20,000 random cycles | the sign-off command's method at this size |
 | Coverage, top | 99.67% of lines, 99.48% of branches | `rtl/top/readout.sv` lines 83 and 84 not reached by the testbench |
-| Mutant survivors | top 4 of 30 and 2 of 20 in control; tile 1 of 30 and 3 of 20 | no test of the testbench catches them yet; listed in `runs/ttag_top_signoff_run45.txt` |
+| Mutant survivors | top 4 of 30 and 2 of 20 in control; tile 3 of 20 in control, and 1 of 30 before the `carry` case | no behaviour that the specification defines tells them apart, by analysis and simulation but not by proof (`doc/verification.rst`, section 6) |
 | Hand-off constraints | mode files source `constraints/` from the repository's root and `/opt/signoff/sdc.tcl` | the chip must resolve both paths (`doc/integration.rst`, section 1.7) |
 | Top LEF | M9 open between the supply straps | the chip needs its own routing blockage there |
 
