@@ -211,7 +211,8 @@ release run's top check caught 26 of 30 mutants and 18 of 20 in the
 control set, and its tile check 29 of 30 and 17 of 20. The ``carry`` case
 catches the tile's survivor 28 in ``sparse``, and a run of the tile's
 ``lock``, ``design``, ``bench`` and ``mutants`` checks on that testbench
-caught 30 of 30 and 17 of 20. The survivors left are listed below.
+caught 30 of 30 and 17 of 20, while the top's caught the same 26 and 18
+(``runs/ttag_mutants_carry.txt``). The survivors left are listed below.
 
 Each was simulated with every output traced at every core edge, valid or
 not, in all ten runs and in an extra reset stimulus, and none changed an

@@ -196,6 +196,8 @@ Record                                  Contents
                                         sign-off runs
 ``ttag_top_flat_timing_run45.txt``      flat timing of run 45 through the eight
                                         tiles, both corners
+``ttag_mutants_carry.txt``              function checks of both levels with the
+                                        ``carry`` case added to the testbench
 ``ttag_top_signoff_run41.txt``          verdict lines of the eleventh run's two
                                         sign-off runs
 ``ttag_top_flat_timing_run41.txt``      flat timing of run 41, with the
