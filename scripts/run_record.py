@@ -4,8 +4,11 @@
 # ===========================================================================
 
 # Usage: run_record.py MAKE_LOG BUILD_DIR TITLE > runs/make_signoff_runN.txt
+#        run_record.py excerpt --build DIR [--build DIR ...] FILE > runs/NAME.txt
 # A part that cannot be read (a stage log without its time line, a router
 # log without an iteration, a missing workload log) ends it with exit 1.
+# Both give paths inside the build folder as build/..., and leave out any
+# line that still names a folder outside the repository.
 
 import pathlib
 import re
@@ -20,9 +23,52 @@ YOSYS = re.compile(r"Elapsed time: (?:(\d+):)?(\d+):([\d.]+)\[h:\]min:sec.*Peak 
 VIOLATIONS = re.compile(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)")
 
 
+# An absolute path, or one that climbs out of the repository
+OUTSIDE = re.compile(r"(?:^|[\s'\"(=:,\[])(?:/[\w.+-]+)+/?|\.\./")
+
+
 def fail(message):
     sys.stderr.write(f"run_record: {message}\n")
     sys.exit(1)
+
+
+# Build folders are often links into a cache, so each is replaced both as
+# given and as resolved
+def relative_lines(lines, builds):
+    prefixes = set()
+    for build in builds:
+        path = pathlib.Path(build)
+        prefixes.update({str(path.absolute()), str(path.resolve())})
+    prefixes = sorted(prefixes, key=len, reverse=True)
+    kept, dropped = [], 0
+    for line in lines:
+        for prefix in prefixes:
+            line = re.sub(re.escape(prefix) + r"(?=/|\b|$)", "build", line)
+        if OUTSIDE.search(line):
+            dropped += 1
+            continue
+        kept.append(line)
+    return kept, dropped
+
+
+def excerpt(arguments):
+    builds, files = [], []
+    index = 0
+    while index < len(arguments):
+        if arguments[index] == "--build" and index + 1 < len(arguments):
+            builds.append(arguments[index + 1])
+            index += 2
+        else:
+            files.append(arguments[index])
+            index += 1
+    if not builds or len(files) != 1:
+        fail("usage: run_record.py excerpt --build DIR [--build DIR ...] FILE")
+    source = pathlib.Path(files[0])
+    if not source.is_file():
+        fail(f"no file {source}")
+    kept, dropped = relative_lines(source.read_text(errors="replace").splitlines(), builds)
+    print("\n".join(kept))
+    sys.stderr.write(f"run_record: {len(kept)} lines kept, {dropped} naming folders outside the repository left out\n")
 
 
 def stage_rows(build):
@@ -88,6 +134,9 @@ def gate_figures(build):
 
 
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "excerpt":
+        excerpt(sys.argv[2:])
+        return
     if len(sys.argv) != 4:
         fail("usage: run_record.py MAKE_LOG BUILD_DIR TITLE")
     make_log = pathlib.Path(sys.argv[1])
@@ -95,7 +144,7 @@ def main():
     title = sys.argv[3]
     lines = make_log.read_text(errors="replace").splitlines()
 
-    verdicts = [line for line in lines if VERDICT.match(line)]
+    verdicts, dropped = relative_lines([line for line in lines if VERDICT.match(line)], [build])
     if not any(line.startswith("SIGNOFF ") for line in verdicts):
         fail(f"no SIGNOFF line in {make_log}")
 
@@ -119,6 +168,8 @@ def main():
             "# the build folder's stage logs. Do not edit.", rule, ""]
     out += ["Verdict lines", "-------------", ""]
     out += verdicts
+    if dropped:
+        out += ["", f"{dropped} verdict lines that name folders outside the repository are left out."]
     out += ["", "Invocation", "----------", "",
             f"wall time {wall}, peak memory of one process {peak / 1048576:.1f} GB (time -v)", ""]
     out += ["Stages", "------", "",
