@@ -182,6 +182,7 @@ include flow/tile/backend.mk
 include flow/top/backend.mk
 include flow/top/floorplan_check.mk
 include flow/common/checks.mk
+include flow/common/lef_check.mk
 include flow/common/units.mk
 include flow/common/flat.mk
 
