@@ -83,8 +83,8 @@ top with ``ABSTRACT_TOP_LAYER=M9``, in the slow corner's session. Before
 instance and puts an obstruction over the core on each routing layer below
 the top layer. ``scripts/abstract_pins.py`` then moves the short wire piece
 that continues each signal pin inward out of the obstructions and into the
-pin, and ``scripts/supply_pins_lef.py`` keeps the supply pins on M9 alone.
-The abstract holds the items below.
+pin, and ``scripts/supply_pins_lef.py`` keeps the supply pins on M9 alone
+and blocks the rest of M9. The abstract holds the items below.
 
 ==================  =========================================================
 Item                Contents
@@ -96,29 +96,94 @@ signal pins         299, on the edges of section 2.1 (west and east on M4
 supply pins         ``VDD`` and ``VSS``, each holding the 55 M9 straps of
                     its rail and nothing on the layers below
 obstructions        the core on M1 to M8, merged with the wires that leave
-                    it, and on M9 only the grid's own shapes
+                    it, and M9 over the whole outline outside the supply
+                    straps
 ==================  =========================================================
+
+M9 over the block is not a routing channel for the chip. The chip's supply
+lands on the M9 straps under the bumps of section 7.2, one bump of each
+rail every 50 um on its strap columns, and the drop figure of section 7.3
+assumes that pattern. M8 and M9 carry power only. The abstract therefore
+blocks M9 everywhere outside the supply pins' own M9 shapes, up to the
+outline, and the chip needs no blockage of its own there. On M1 to M8 the
+margin between the core and the outline (1.296 um west, 1.346 um east,
+1.35 um south and 1.57 um north) stays open, because the signal pins of M4
+to M7 lie in it.
 
 The top's grid script defines no pin layer for the supplies (the tile's
 defines M6), so the nets ``VDD`` and ``VSS`` have no block terminals of
 their own, and ``write_abstract_lef`` writes the whole grid of each rail,
 with every via, as the geometry of that rail's pin. The chip's supply
-connects at the M9 straps only, under the bumps of section 7.2, and the
-obstructions already cover the layers below. After the slow view session
-(``flow/top/backend.mk``) ``scripts/supply_pins_lef.py`` therefore rewrites
-the LEF with the M9 shapes of the supply pins alone. In run 45 it kept 110
-shapes on M9 for the two supply pins, 55 for each rail, and dropped
-307,411 shapes and vias on the other layers, so the LEF is 112,064 bytes
-against 16,915,308 in run 37. The script fails when it finds no supply pin, no
-M9 shape, or a line in a supply pin that it does not understand.
+connects at the M9 straps only, and the obstructions already cover the
+layers below. After the slow view session (``flow/top/backend.mk``)
+``scripts/supply_pins_lef.py`` therefore rewrites the LEF with the M9
+shapes of the supply pins alone. In run 45 it kept 110 shapes on M9 for
+the two supply pins, 55 for each rail, and dropped 307,411 shapes and vias
+on the other layers, so the LEF is 112,064 bytes against 16,915,308 in run
+37. The script fails when it finds no supply pin, no M9 shape, or a line in
+a supply pin that it does not understand.
 
-``write_abstract.tcl`` finds the gaps between the top layer's straps from
-their y extents, which suits the tile's horizontal M6 straps. The top's M9
-straps are vertical and each spans the core's height, so M9 gets no
-obstruction of its own, and the abstract leaves M9 open between the
-straps. A chip that must keep its signals off the block's M9 needs a
-routing blockage of its own there. No check of the project reads the
-top's LEF.
+The M9 blockage is made by the same script, because ``write_abstract_lef``
+merges each layer's obstructions with the routed straps into one shape, so
+an obstruction placed against a strap in the database would swallow it. The
+script drops the M9 obstructions of the session (the straps once more, and
+two bands at the core's south and north ends that ``write_abstract.tcl``
+finds from the straps' y extents) and writes the outline less the supply
+shapes as rectangles, band by band in y. The M9 blockage of a rebuild from
+the release run's routed database (run 45), by the same session and
+scripts, is listed below.
+
+==============================  ============  ===============
+Figure                          Count         Area (um2)
+==============================  ============  ===============
+outline, 552.20 x 192.46 um                   106,276.412
+supply shapes on M9             110           36,384.074
+obstructions on M9              223           69,892.338
+gap and overlap on M9                         0
+==============================  ============  ===============
+
+The rebuilt LEF differs from the release run's in the M9 obstructions
+alone (112 rectangles replaced by 223), and is 116,110 bytes. The release
+run's hand-off, its manifest and the sizes of section 1.1 hold the earlier
+LEF, in which M9 is open between the straps, until ``make handoff`` runs
+again.
+
+The tile's LEF blocks its core on M1 to M5 and, on M6, the spaces between
+its straps with 64 nm kept clear beside each strap, and its M6 obstructions
+repeat the straps themselves. Its supply pins are the M6 straps, and it
+holds nothing on M7 and above, so the top routes over the tiles on M7 and
+joins the tiles' straps from its own M7 straps (section 7.1). In run 42's
+LEF the M6 obstructions and straps cover 95.8% of the core.
+
+``make check-lef`` runs ``scripts/check_lef.py`` on both levels' written
+LEFs, ``build/ttag_top/views/ttag_top.lef`` and
+``build/ttag_tile/views/ttag_tile.lef``, or on others named by
+``CHECK_TOP_LEF`` and ``CHECK_TILE_LEF`` (for example those of
+``build/handoff``). It fails on any line that it cannot read, and unless
+each LEF meets the rules below.
+
+==================  ====================================  ==================================
+Rule                ``ttag_top``                          ``ttag_tile``
+==================  ====================================  ==================================
+signal pins         edge and layer of section 2.1         south edge on M5, ``ring_in`` west
+                                                          and ``ring_out`` east on M4
+                                                          (Implementation Plan, section 6)
+supply pins         ``VDD`` and ``VSS``, on M9 only       ``VDD`` and ``VSS``, on M6 only
+core                covered on M1 to M8                   covered on M1 to M5
+top layer           M9 outline covered by obstructions    reported as written, not judged,
+                    and supply shapes, with no gap and    because the top is routed and
+                    no overlap                            signed off against it
+above the top       no shape                              no shape on M7 and above
+==================  ====================================  ==================================
+
+``make check-lef-bad`` writes three broken copies (one M9 obstruction
+dropped from the top, ``jet_in_data[0]`` of the top moved to M5, and
+``ring_in`` of the tile moved to M5) and passes only when the check rejects
+each with its own message. On the rebuilt top and run 42's tile the check
+passes, and each broken copy is rejected. The release run's top fails it,
+with 68,346.981 um2 of the M9 outline open (``runs/ttag_lef_check.txt``).
+``make signoff`` does not run either target, so they are run after ``make
+handoff``.
 
 1.4 Timing views
 ----------------
@@ -651,8 +716,6 @@ Macros                                      typical view only and empty layout, 
                                             estimates (section 8)
 Power                                       167.9 mW without glitch power               run 45
 Parasitics                                  one extraction for SS and FF                run 45
-Top LEF                                     M9 open between the supply straps, so the   run 45
-                                            chip needs its own blockage there
 Constraint files                            paths from the repository's root, and       run 45
                                             ``/opt/signoff/sdc.tcl`` required
 Reference register of the port budgets      chosen in each session, its arrival not     run 45
