@@ -205,12 +205,26 @@ signoff:
 	$(MAKE) -j4 signoff-checks
 	$(MAKE) -j4 signoff-bad
 	$(MAKE) handoff
+	$(MAKE) -j4 handoff-checks CHECK_TOP_LEF=$(HANDOFF_DIR)/ttag_top/ttag_top.lef \
+	  CHECK_TILE_LEF=$(HANDOFF_DIR)/ttag_tile/ttag_tile.lef
+	$(MAKE) database-sums
 
 signoff-levels: tile-signoff top-all
 
 signoff-checks: top-signoff flat-timing-slow flat-timing-fast project-checks
 
 signoff-bad: checks-bad check-scan-top-bad flat-timing-bad top-latency-bad check-floorplan-top-bad check-units-bad
+
+# The hand-off's abstracts, each check with its bad inputs
+.PHONY: handoff-checks
+handoff-checks: check-lef check-lef-bad
+
+# SHA-256 of both levels' stage databases and views, so that a rebuild can
+# be told apart from the build that made the hand-off
+.PHONY: database-sums
+database-sums:
+	scripts/database_sums.sh build "ttag_databases.txt : stage databases and views of the last make signoff" > runs/ttag_databases.txt.tmp
+	mv runs/ttag_databases.txt.tmp runs/ttag_databases.txt
 
 # The project's checks on the routed databases of both levels, one at a
 # time beside the top's sign-off run
