@@ -173,6 +173,7 @@ module ttag_tb;
   int           old_age_valid = 0;
   int           old_age_before_wrap = 0;
   int           old_age_after_wrap = 0;
+  int           far_steps = 0;
   int           accepted_edge [int];
   bit           verbose;
   real          ring_phase_time = -1.0;
@@ -332,6 +333,7 @@ module ttag_tb;
     int position;
     if (!has_record) position = 0;
     else position = (newest_position + wrap_orbit(id - newest_id - 1) + 1) & TAG_MASK;
+    if (has_record && id - newest_id - 1 >= orbit) far_steps++;
     memory[position % POSITIONS]          = '{1'b1, position, {crossing.object, crossing.jets}};
     address_written[position % POSITIONS] = 1'b1;
     if (verbose) $display("edge %0d: record ID %0d written at position %0d", edge_count, id, position);
@@ -899,6 +901,32 @@ module ttag_tb;
              old_age_valid, old_age_before_wrap, old_age_after_wrap);
     if (old_age_valid != planned) fail($sformatf("%0d of %0d old requests unflagged", old_age_valid, planned));
     if (old_age_before_wrap == 0 || old_age_after_wrap == 0) fail("ages 500 to 511 not reached across the wrap and after it");
+    run_far_ahead();
+  endtask
+
+  // IDs above ORBIT, three of them more than ORBIT ahead of the newest record
+  task automatic run_far_ahead();
+    int last;
+    int start;
+    reload("far_ahead");
+    last = play_case(now() + 10);
+
+    // Own ID, then the two IDs before it
+    for (int i = 0; i < line_count; i++) begin
+      int w = line_edge[i] + LATENCY;
+      plan_request(w + 3, line_id(i));
+      if (i >= 1) plan_request(w + 12, line_id(i - 1));
+      if (i >= 2) plan_request(w + 21, line_id(i - 2));
+    end
+    wait_idle(last + LATENCY + SPACING);
+
+    // Every line again from the newest record
+    start = now() + 10;
+    for (int i = 0; i < line_count; i++) plan_request(start + 16 * i, line_id(line_count - 1 - i));
+    wait_idle(start + 16 * line_count);
+
+    $display("orbit: %0d records placed more than ORBIT ahead of the newest", far_steps);
+    if (far_steps != 3) fail($sformatf("%0d records placed more than ORBIT ahead, expected 3", far_steps));
   endtask
 
   task automatic run_collide();
