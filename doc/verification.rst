@@ -85,9 +85,12 @@ readout        gaps        L1A at ages 0 to 4 during traffic, skipped IDs (addre
                            never written, so ``st_unavail``), future and expired IDs,
                            age 511, a full queue with drops at I, I + 2 and I + 3,
                            back-pressure on every beat
-orbit          orbit       600 crossings across the wrap, L1A at ages 500 to 511 from
-                           position 511 on, age 512, then IDs written after the wrap at
-                           ages 500 to 512
+orbit          orbit,      600 crossings across the wrap, L1A at ages 500 to 511 from
+               far_ahead   position 511 on, age 512, then IDs written after the wrap at
+                           ages 500 to 512. The far_ahead case, after a ring reload,
+                           sends IDs up to 4095, three of them more than ``ORBIT``
+                           above the newest record's ID, and requests each record and
+                           the two before it
 collide        workload    ``rst_n`` between a crossing's first beat and its result
                            (its address is then unavailable), age 511 read at once
                            and again after ``ro_ready`` held it past the next write,
@@ -194,6 +197,8 @@ Written flag of address 173 set by every write       rst_core
 Tile 4 triplet mass sum loses bit 6 of ``m2_ij``     ties
 Tile 7 best four inverted for unequal scores         ties
 Tile 0 ``m2_ik`` product loses its carry into bit 6  sparse
+Step more than ``ORBIT`` ahead not reduced           orbit
+Step of ``ORBIT`` + 1 not reduced                    orbit
 ===================================================  ===================================
 
 The beat rules were also checked from the other side, with the scoreboard's
@@ -248,3 +253,61 @@ tile    96,      key tie-break of ``best4`` stuck    a tile inserts its triplets
         109      (control)                           order and restarts the list every crossing,
                                                      so the key comparison never decides
 ======  =======  ==================================  ==============================================
+
+7. Coverage
+===========
+
+7.1 Figures
+-----------
+
+The sign-off command's ``coverage`` check counts the RTL lines and branches
+that the ten runs reach together. The figures of the current testbench are
+listed below.
+
+=====  ====================  ====================  ==========================================
+Level  Lines                 Branches              Run
+=====  ====================  ====================  ==========================================
+top    599 of 599 (100%)     193 of 193 (100%)     the coverage run on the carry and
+                                                   far_ahead cases
+tile   202 of 202 (100%)     47 of 47 (100%)       the tile's coverage run on the same
+                                                   testbench
+=====  ====================  ====================  ==========================================
+
+Before the far_ahead case the top read 597 of 599 lines (99.67%) and 192 of
+193 branches (99.48%), in the release run and again in the coverage run on
+the carry case. The two lines missed were the readout's step that subtracts
+``ORBIT`` (``readout.sv``, lines 83 and 84). The coverage runs from
+before and after the case are kept in ``runs/ttag_top_coverage_far_ahead.txt``.
+
+7.2 Step More Than ORBIT Ahead
+------------------------------
+
+A record's position step is reduced by ``ORBIT`` when x - xn - 1 >= ``ORBIT``,
+where x is the crossing's ID and xn the newest record's (specification,
+Readout Buffer, Positions). Because xn is at least 0, only an ID above
+``ORBIT`` can take that step, so no case whose IDs all lie below ``ORBIT``
+reaches it. The specification expects IDs below ``ORBIT`` in operation. The
+ID is still a 12-bit field, no ID value is a protocol error (Input and
+Crossing Timing, Protocol errors), and the position rule states the step
+for such an ID exactly. Such an ID is therefore an input with a specified
+outcome, and the far_ahead case tests it with ``ORBIT`` at 3564.
+
+The case's IDs come in pairs, listed below with the step that the
+specification gives.
+
+=========  ======  =====  ========================================================
+Pair       x - xn  Step   Note
+=========  ======  =====  ========================================================
+100, 3700  3600    36     reduced by ``ORBIT``
+200, 3764  3564    3564   exactly ``ORBIT``, the largest step that is not reduced
+301, 3866  3565    1      ``ORBIT`` + 1, the smallest step that is reduced
+401, 4005  3604    40     reduced by ``ORBIT``, then ID 4095 with a step of 90
+=========  ======  =====  ========================================================
+
+Every return to a low ID gives a positive step. After every record the run
+requests its ID and the two IDs before it, and at the end every ID again. A
+request for the previous ID reads the previous record, except after the step
+of exactly ``ORBIT``, where its age is 0 and the newest record's ID differs,
+so it is answered with ``st_mismatch``. While 3700, 3866 or 4005 is the
+newest record, the requests for the IDs before it also take the age rule's
+reduction by ``ORBIT``.

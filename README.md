@@ -39,7 +39,7 @@ at FF.
 | Static IR drop | tile 1%, top 2% | tile 0.22% (1.55 mV); top 1.41% (9.9 mV) | runs 42 and 45 |
 | Power | none | top 167.9 mW; tile 15.34 mW | runs 45 and 42 |
 | Routing | no overflow, no DRC | no overflow, 0 router violations, `drc`, `lvs` and `routing` passed at both levels | runs 42 and 45 |
-| Coverage | 90% lines and branches | tile 100% and 100%; top 99.67% and 99.48% | runs 42 and 45, sign-off `coverage` |
+| Coverage | 90% lines and branches | tile 100% and 100%; top 99.67% and 99.48%, and 100% and 100% with the `far_ahead` case | runs 42 and 45, sign-off `coverage`; the coverage run on the carry and far_ahead cases, `cd9dafc` |
 | Mutants | 85% of 30, 70% of 20 in control | tile 29 of 30, 17 of 20; top 26 of 30, 18 of 20 | runs 42 and 45, sign-off `mutants` |
 | Scan shift | every chain | tile 2 chains (2,412 and 1,513 flops); top 18 chains (7,740 and 28 of its own, then each tile's), 0 mismatches | `check-scan-top`, runs 42 and 45 |
 | Four-state reset | no unknown control output | none unknown on RTL and the routed tile netlist | `scripts/reset_xcheck.py`, run 42 |
@@ -79,7 +79,10 @@ wrote the views of both levels (`runs/ttag_handoff_manifest.txt`), and
 records, documents and `scripts/run_record.py`, and one testbench case
 (`carry`, in the `sparse` run) that catches one of the tile's surviving
 mutants. The release run's `bench`, `coverage` and `mutants` figures are
-those of the testbench at `1c613b6`.
+those of the testbench at `1c613b6`. A later case (`far_ahead`, in the
+`orbit` run) sends IDs more than `ORBIT` above the newest record's, which
+the position rule reduces by `ORBIT`, and brings the top's coverage to 100%
+of lines and branches (`doc/verification.rst`, section 7).
 
 The items below stay open in this release.
 
@@ -93,7 +96,6 @@ The items below stay open in this release.
 | Antenna | not checked | the kit has no antenna rules |
 | SRAM model | typical view at every corner, empty layout | timing, power and IR drop that touch a macro are estimates |
 | Equivalence | `scan_en` = 0 only; 61 of 25,451 top compare points rest on 20,000 random cycles | the sign-off command's method at this size |
-| Coverage, top | 99.67% of lines, 99.48% of branches | `rtl/top/readout.sv` lines 83 and 84 not reached by the testbench |
 | Mutant survivors | top 4 of 30 and 2 of 20 in control; tile 3 of 20 in control, and 1 of 30 before the `carry` case | no behaviour that the specification defines tells them apart, by analysis and simulation but not by proof (`doc/verification.rst`, section 6) |
 | Hand-off constraints | mode files source `constraints/` from the repository's root and `/opt/signoff/sdc.tcl` | the chip must resolve both paths (`doc/integration.rst`, section 1.7) |
 | Top LEF | M9 open between the supply straps | the chip needs its own routing blockage there |
@@ -110,6 +112,8 @@ Closed:
 - Stages are reused by content, and the pinned thread counts rebuilt the
   tile's final database and the top's tree database byte for byte.
 - The RTL is frozen at `0f07cb0`.
+- The top's coverage reaches 100% of lines and branches with the
+  `far_ahead` case, which the release run's testbench did not have.
 
 Open: the items of Release 1.0 above.
 
