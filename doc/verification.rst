@@ -277,7 +277,10 @@ Before the far_ahead case the top read 597 of 599 lines (99.67%) and 192 of
 193 branches (99.48%), in the release run and again in the coverage run on
 the carry case. The two lines missed were the readout's step that subtracts
 ``ORBIT`` (``readout.sv``, lines 83 and 84). The coverage runs from
-before and after the case are kept in ``runs/ttag_top_coverage_far_ahead.txt``.
+before and after the case are kept in ``runs/ttag_top_coverage_far_ahead.txt``,
+with a run of the top's ``mutants`` check on the current testbench. It caught
+the same 26 of 30 and 18 of 20 as before, and its survivors are those of
+section 6.
 
 7.2 Step More Than ORBIT Ahead
 ------------------------------

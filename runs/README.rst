@@ -199,7 +199,8 @@ Record                                  Contents
 ``ttag_mutants_carry.txt``              function checks of both levels with the
                                         ``carry`` case added to the testbench
 ``ttag_top_coverage_far_ahead.txt``     top coverage before and after the
-                                        ``far_ahead`` case, the tile's after it
+                                        ``far_ahead`` case, the tile's coverage
+                                        and the top's mutants after it
 ``ttag_top_signoff_run41.txt``          verdict lines of the eleventh run's two
                                         sign-off runs
 ``ttag_top_flat_timing_run41.txt``      flat timing of run 41, with the
