@@ -185,6 +185,7 @@ include flow/common/checks.mk
 include flow/common/lef_check.mk
 include flow/common/units.mk
 include flow/common/flat.mk
+include flow/common/handoff_sdc.mk
 
 # ===========================================================================
 # Whole sign-off

@@ -144,16 +144,17 @@ $(TOP_VIEWS)/final_%.stamp: $(call sig,top_views) $(TOP_DIR)/6_final.odb $(TILE_
 # Hand-off
 # ---------------------------------------------------------------------------
 
-# Layout, abstract, timing views, netlist, parasitics and constraints of
-# both levels, from the routed databases
+# Layout, abstract, timing views, netlist and parasitics of both levels,
+# from the routed databases. The constraints are then written from these
+# files (flow/common/handoff_sdc.mk), each mode in one file that reads on
+# its own.
 HANDOFF_DIR := build/handoff
 
 define handoff_copy
-	mkdir -p $(HANDOFF_DIR)/$(1)/sdc
+	mkdir -p $(HANDOFF_DIR)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(HANDOFF_DIR)/$(1)/
-	cp constraints/$(1).*.sdc $(HANDOFF_DIR)/$(1)/sdc/
 endef
 
 .PHONY: handoff
@@ -164,6 +165,7 @@ handoff: $(TOP_DIR)/6_final.gds $(TOP_VIEW_STAMPS) $(TILE_DIR)/6_final.gds $(TIL
 	$(call handoff_copy,ttag_top,$(TOP_DIR),$(TOP_VIEWS))
 	cp $(TOP_DIR)/6_final_slow.spef $(HANDOFF_DIR)/ttag_top/ttag_top_slow.spef
 	cp $(TOP_DIR)/6_final_fast.spef $(HANDOFF_DIR)/ttag_top/ttag_top_fast.spef
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(HANDOFF_DIR)
 	cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST.sha256*' | sort | xargs sha256sum > MANIFEST.sha256.tmp
 	mv $(HANDOFF_DIR)/MANIFEST.sha256.tmp $(HANDOFF_DIR)/MANIFEST.sha256
 	{ printf '# %s\n# ttag_handoff_manifest.txt : written by make handoff (SHA-256 of build/handoff)\n# %s\n\n' \
