@@ -43,11 +43,12 @@ The setup slack moved from +5.619 ps to +5.814 ps and the hold slack from
 ---------
 
 ``make handoff`` copies the views of both levels into ``build/handoff``,
-writes their SHA-256 sums into ``build/handoff/MANIFEST.sha256`` and
-records the sizes and sums in ``runs/ttag_handoff_manifest.txt``. The
-files of the top are listed below with their sizes in the release run's
-hand-off. The tile's views (``ttag_tile/``) are of the same kinds, with one
-SPEF for both corners.
+writes the constraints of each mode from them (section 1.7), writes their
+SHA-256 sums into ``build/handoff/MANIFEST.sha256`` and records the sizes
+and sums in ``runs/ttag_handoff_manifest.txt``. The files of the top are
+listed below with their sizes in the release run's hand-off (run 45). The
+tile's views (``ttag_tile/``) are of the same kinds, with one SPEF for both
+corners.
 
 ================================  ============  ======================================
 File in ``ttag_top/``             Bytes         Contents
@@ -60,8 +61,15 @@ File in ``ttag_top/``             Bytes         Contents
 ``ttag_top.v``                    13,715,822    final netlist, hierarchical
 ``ttag_top_slow.spef``            122,886,001   parasitics, slow corner
 ``ttag_top_fast.spef``            122,886,001   parasitics, fast corner
-``sdc/ttag_top.*.sdc``            439 to 3,189  constraints by mode (section 1.7)
+``sdc/ttag_top.func.sdc``         129,914       functional mode (section 1.7)
+``sdc/ttag_top.ring.sdc``         129,913       ring load mode
+``sdc/ttag_top.shift.sdc``        129,841       scan shift mode
+``sdc/ttag_top.views.sdc``        108,454       constraints of the timing views
 ================================  ============  ======================================
+
+The sizes of the four SDC files are those that ``scripts/handoff_sdc.tcl``
+writes from the release run's hand-off (run 45). That hand-off itself still
+held copies of the repository's constraint files.
 
 The slow corner is SS at 0.63 V and 100 C. Setup and hold are signed off
 at SS and FF, and the clock-pin slew limit is applied at TT.
@@ -243,8 +251,17 @@ flat timing the tile's SPEF is read once for each instance with
 1.7 Constraints by mode
 -----------------------
 
-The constraint files are listed below. Each mode file sources the driver,
-port and path files.
+The hand-off holds one SDC file for each mode of each level and one for its
+timing views, and each is read on its own. ``scripts/handoff_sdc.tcl``
+writes them during ``make handoff``, one OpenSTA session for each file. The
+session reads the hand-off netlist and parasitics with the kit's SS and FF
+libraries, sources the repository's mode file of the same name, propagates
+the clocks and writes the result with ``write_sdc``. The script then adds
+the banner, the reference registers and the reason of each exception. The
+files hold no ``source`` command, variable or procedure. Every budget is a
+plain ``set_input_delay`` or ``set_output_delay`` with its clock, value and
+``-reference_pin``. Times are in ps and loads in fF. The files of the top
+are listed below, and the tile's are of the same kinds.
 
 =========================  ==================================================
 File                       Use
@@ -254,13 +271,18 @@ File                       Use
 ``ttag_top.ring.sdc``      ring load mode, the same constraints as func
 ``ttag_top.shift.sdc``     scan shift, both clocks at 10 ns, ``scan_en``
                            free (section 6.2)
-``ttag_top.ports.sdc``     output loads and port budgets (section 2.2)
-``ttag_top.driver.sdc``    ``BUFx4_ASAP7_75t_L`` on every input
-``ttag_top.paths.sdc``     derates and the crossing from ``ring_clk`` to
-                           ``clk``
-``ttag_top.flow.sdc``      placement and repair only
-``ttag_top.views.sdc``     the Liberty views only
+``ttag_top.views.sdc``     the Liberty views (section 1.4), with no driving
+                           cell and ``scan_en`` free at 891 ps
 =========================  ==================================================
+
+Each file holds the clocks with their uncertainty and propagated latency,
+the port budgets, the bound from ``ring_clk`` to ``clk``, the output loads,
+``BUFx4_ASAP7_75t_L`` on every input except in the views file, the case
+analysis of its mode and the derates. In the repository the mode files
+source their parts (``ports``, ``driver`` and ``paths`` of the top,
+``clocks``, ``ports``, ``driver`` and ``crossings`` of the tile), and the
+sign-off reads them there. The placement file (``flow``) has no hand-off
+copy.
 
 Every clock has 27 ps of setup and 8 ps of hold uncertainty. Derates are
 5% early and late, and 10% on the macros. The two clocks are asynchronous.
@@ -268,12 +290,86 @@ Paths from ``ring_clk`` to ``clk`` are bounded to 891 ps without clock
 latency and have no hold check, so the chip must treat the two clock pins
 as unrelated.
 
-Two dependencies must be resolved before the files are read outside the
-repository. The mode files source their parts as
-``constraints/ttag_top.*.sdc``, a path from the repository's root, while
-the hand-off keeps them in ``sdc/``. The port file sources
-``/opt/signoff/sdc.tcl`` of the sign-off command, whose ``at_mean_arrival``
-gives the reference pin of every budget (section 2.2).
+1.7.1 Reference registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every budget of a clock counts from one register's clock pin, which the
+sign-off command's ``at_mean_arrival`` chooses. It takes the mean of the
+clock's register arrivals at each corner loaded in the session and picks the
+register whose largest offset from those means is smallest. The sign-off
+loads one corner in each session, so it can choose another register at each
+corner. Run 45's sign-off took
+``u_cand_merge/g_column[3].u_column/list[181]$_DFF_P_`` at SS and
+``u_cand_merge/g_column[2].u_column/list[148]$_DFF_P_`` at FF for ``clk``.
+The generator loads SS and FF together, so each file names one register
+that serves both corners, and its header lists that register's arrival and
+the mean of the clock's registers at SS and FF.
+
+In an OpenSTA session without a database, the helper also counts the clock
+pins of the tile views and of the SRAM macros in the mean that it ranks
+against. The sign-off leaves them out. For the top this mean is 494.6 ps
+instead of 494.8 ps for ``clk`` and 445.4 ps instead of 497.5 ps for
+``ring_clk`` at SS. The choice of ``ring_clk`` still falls on one of its 28
+registers, none of which lies more than 0.85 ps from their mean
+(section 3.2). The headers give the
+mean of the registers alone. The registers chosen on the release run's
+hand-off (run 45) are listed below for the func, ring and shift files.
+
+=====  ============  =============================================  ==============  ==============
+Level  Clock         Reference register                             SS arrival      FF arrival
+                                                                    (mean) in ps    (mean) in ps
+=====  ============  =============================================  ==============  ==============
+tile   ``clk``       ``u_feature/m2_ik_delay[0][8]$_DFF_P_``        148.4 (148.4)   88.8 (88.9)
+tile   ``ring_clk``  ``u_ring/tree_config[856]$_DFF_P_``            211.0 (211.1)   125.4 (125.4)
+top    ``clk``       ``u_jet_buffer/active_west[70]$_DFF_P_``       493.4 (494.8)   327.4 (326.4)
+top    ``ring_clk``  ``u_ring_top/shift_count[5]$_SDFFE_PN0P_``     496.6 (497.5)   309.0 (309.9)
+=====  ============  =============================================  ==============  ==============
+
+The views files take the same registers. Their arrivals are lower, by
+8.0 ps at SS for the top's ``clk``, because the views have no driving cell
+on the clock pins. Run 45's Liberty views were each written in a session of
+one corner, so their budgets counted from the register chosen at that
+corner alone.
+
+1.7.2 Check against the repository
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff-sdc`` times each level and mode twice, in fresh ``sta``
+sessions that read only the kit's SS and FF libraries, ``fakeram_256x128``
+and the hand-off folder. One session reads the written file from the
+level's hand-off folder. The other sources the repository's mode file from
+the repository's root, with ``/opt/signoff/sdc.tcl`` and propagated clocks.
+The two sessions' worst setup slack at SS and worst hold slack at FF must
+agree within 0.5 ps, and their numbers of timed endpoints exactly.
+``scripts/handoff_sdc_check.py`` fails on any disagreement, on a missing
+file, on a warning while the constraints are read and on a session that
+ends without its result. ``make check-handoff-sdc-bad`` removes the output
+budgets from the tile's written func file and requires the check to fail
+on the endpoint count, then points it at a missing folder. The figures for
+the release run's hand-off (run 45) are listed below
+(``runs/ttag_handoff_sdc_check.txt``). The written and the repository's
+files gave the same figures in every row.
+
+=====  =====  ==============  ==============  ==============  ==============
+Level  Mode   Setup at SS     Endpoints       Hold at FF      Endpoints
+              (ps)            at SS           (ps)            at FF
+=====  =====  ==============  ==============  ==============  ==============
+tile   func   +103.406        7,918           +16.672         7,918
+tile   ring   +103.406        7,918           +16.672         7,918
+tile   shift  +3,117.265      11,844          +16.176         11,844
+tile   views  -1,350.423      11,844          +16.672         11,844
+top    func   +5.814          17,209          +6.028          17,208
+top    ring   +5.814          17,209          +6.028          17,208
+top    shift  +215.160        25,014          +6.028          25,013
+top    views  -4,849.406      25,014          +14.028         25,013
+=====  =====  ==============  ==============  ==============  ==============
+
+The views files leave ``scan_en`` free at 891 ps, so their setup slack is
+negative, as section 1.4 expects. In the tile that path runs from
+``scan_en`` to the ``SE`` pin of ``u_ring/tree_config[420]``. The check
+took 286 s at four sessions at a time. Its func and shift figures lie
+within 0.4 ps of those of the sign-off runs of runs 42 and 45 (section 6.2),
+which read their own extraction.
 
 1.8 Manifest
 ------------
@@ -320,7 +416,9 @@ south    ``scan_in`` and ``scan_out`` of the   32     M5, M7  channel west of ea
 A budget is the delay outside the block, between the port and the chip's
 register. It counts from the clock edge at the clock pin of the top's
 register whose arrival lies nearest the mean of the top's registers
-(``-reference_pin``, chosen by ``at_mean_arrival``). The same budgets hold
+(``-reference_pin``, chosen by ``at_mean_arrival``). The hand-off's SDC
+files name that register for each clock, with its arrival at SS and FF
+(section 1.7.1). The same budgets hold
 in every mode, at the periods of section 2.3. Every minimum budget is 0, so
 a signal must not change before that reference edge.
 
@@ -716,8 +814,4 @@ Macros                                      typical view only and empty layout, 
                                             estimates (section 8)
 Power                                       167.9 mW without glitch power               run 45
 Parasitics                                  one extraction for SS and FF                run 45
-Constraint files                            paths from the repository's root, and       run 45
-                                            ``/opt/signoff/sdc.tcl`` required
-Reference register of the port budgets      chosen in each session, its arrival not     run 45
-                                            recorded
 ==========================================  ==========================================  ============
