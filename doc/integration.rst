@@ -367,7 +367,7 @@ top    views  -4,849.406      25,014          +14.028         25,013
 The views files leave ``scan_en`` free at 891 ps, so their setup slack is
 negative, as section 1.4 expects. In the tile that path runs from
 ``scan_en`` to the ``SE`` pin of ``u_ring/tree_config[420]``. The check
-took 286 s at four sessions at a time. Its func and shift figures lie
+took 284 s at four sessions at a time. Its func and shift figures lie
 within 0.4 ps of those of the sign-off runs of runs 42 and 45 (section 6.2),
 which read their own extraction.
 
