@@ -196,7 +196,8 @@ include flow/common/handoff_sdc.mk
 # tile's sign-off run goes beside the top's back end, and the top's beside
 # flat timing and the checks. The reports of an earlier run are removed
 # first, so that no check reads them.
-SIGNOFF_REPORTS := build/so_tile build/so_top build/checks build/flat_timing build/flat_timing_bad build/handoff
+SIGNOFF_REPORTS := build/so_tile build/so_top build/checks build/flat_timing build/flat_timing_bad build/handoff \
+                   build/handoff_sdc
 
 .PHONY: signoff signoff-levels signoff-checks signoff-bad
 signoff:
@@ -216,9 +217,9 @@ signoff-checks: top-signoff flat-timing-slow flat-timing-fast project-checks
 
 signoff-bad: checks-bad check-scan-top-bad flat-timing-bad top-latency-bad check-floorplan-top-bad check-units-bad
 
-# The hand-off's abstracts, each check with its bad inputs
+# The hand-off's abstracts and constraints, each check with its bad inputs
 .PHONY: handoff-checks
-handoff-checks: check-lef check-lef-bad
+handoff-checks: check-lef check-lef-bad check-handoff-sdc check-handoff-sdc-bad
 
 # SHA-256 of both levels' stage databases and views, so that a rebuild can
 # be told apart from the build that made the hand-off
