@@ -305,7 +305,7 @@ The generator loads SS and FF together, so each file names one register
 that serves both corners, and its header lists that register's arrival and
 the mean of the clock's registers at SS and FF.
 
-In an OpenSTA session without a database, the helper also counts the clock
+In an OpenSTA session without a database, ``at_mean_arrival`` also counts the clock
 pins of the tile views and of the SRAM macros in the mean that it ranks
 against. The sign-off leaves them out. For the top this mean is 494.6 ps
 instead of 494.8 ps for ``clk`` and 445.4 ps instead of 497.5 ps for
@@ -374,16 +374,19 @@ which read their own extraction.
 1.8 Manifest
 ------------
 
-``build/handoff/MANIFEST.sha256`` lists the 32 files of the hand-off, 16
-of each level, with their SHA-256 sums, and leaves itself out. The same
-sums and each file's size are in ``runs/ttag_handoff_manifest.txt``, which
-holds the release run's hand-off. The files are checked with::
+``build/handoff/MANIFEST.sha256`` lists the 23 files of the hand-off, 11
+of the tile and 12 of the top, with their SHA-256 sums, and leaves itself
+out. The same sums and each file's size are in
+``runs/ttag_handoff_manifest.txt``, which holds the last release run's
+hand-off. The files are checked with::
 
    cd build/handoff && sha256sum -c MANIFEST.sha256
 
-All 32 files of the release run's hand-off match their sums. Its SDC files
-are the current constraints of both levels, with ``scan_en`` free in the
-shift mode.
+A rebuild on the same machine gives the same layout, netlists and views,
+byte for byte. The SPEF files differ only in their ``*DATE`` line, which
+the writer fills with the time of writing. The stage databases of each
+release are summed in ``runs/`` as well, so that a rebuild can be told
+apart from the build that made the hand-off (section 9).
 
 2. Pins and Port Budgets
 ========================
@@ -550,11 +553,11 @@ clock-pin load              ``clk`` 2.52, 2.70 and 2.98 fF and ``ring_clk``
 
 The 590 ps cap and the 100 ps spread count from the ``clk`` pin, and the
 chip's own latency to the pin comes on top of them. The reference register
-of the port budgets (section 2.2) is the register nearest the mean arrival
-in each timing session, so it can change from one session to the next.
-Run 45's flat timing took ``u_tile1/u_feature/m2_w_delay[3][11]`` at SS
-and ``u_tile6/jet1_0[4]`` at FF for ``clk``, and the arrival of the
-reference register itself is not recorded.
+of the port budgets (section 2.2) is named in each hand-off SDC file with
+its arrival at SS and FF (section 1.7.1). The sign-off and flat timing
+choose it again in each session, one corner at a time. Run 45's flat
+timing took ``u_tile1/u_feature/m2_w_delay[3][11]`` at SS and
+``u_tile6/jet1_0[4]`` at FF for ``clk``.
 
 4. Resets
 =========

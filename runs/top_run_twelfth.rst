@@ -69,7 +69,9 @@ top, sign-off          2,396 s      2,379 s      -         ``-j 8``, ``drc`` the
 
 The tile's final database and netlist are equal, byte for byte, to run
 38's, and the top's legal placement and tree databases to run 41's, so
-the pinned thread counts rebuild the same layout from a clean checkout.
+the pinned thread counts rebuild the same layout from a clean checkout on
+this machine. A repeat on another machine of the same kind gave another
+top from the global route on (Top Rebuild Repeatability, Release 1.0.1).
 The stages up to the tree ran faster than in the eleventh run, which ran
 its phases beside other work on the same machine.
 

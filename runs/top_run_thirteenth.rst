@@ -1,0 +1,101 @@
+.. ===========================================================================
+.. top_run_thirteenth.rst : rebuild repeatability and release 1.0.1
+.. ===========================================================================
+
+==========================================
+Top Rebuild Repeatability, Release 1.0.1
+==========================================
+
+1. Cause
+========
+
+A repeat of the release run, one ``make signoff`` from a new clone of
+``d6013ef`` (the flow, constraints and RTL of ``1c613b6``) on another
+machine of the same kind at the pinned thread counts, read SIGNOFF PASS at
+both levels. Its tile came out with run 42's figures and its top with run
+41's figures up to the tree, but the top differed from the global route on.
+
+=====================================================  ================  ================
+Figure                                                 Release (45)      Repeat
+=====================================================  ================  ================
+global route after repair, setup SS / hold FF          +10.1 / +13.4 ps  +10.0 / +13.8 ps
+detailed route, violations after iteration 0           32,827            33,712
+detailed route, first iteration with 0                 8th               15th
+ECO flavour swaps                                      43                54
+routed cells                                           58,027            57,921
+sign-off setup SS / hold FF                            +5.814 / +6.028   +6.582 / +6.356
+=====================================================  ================  ================
+
+The twelfth record's sentence that the pinned thread counts rebuild the
+same layout from a clean checkout therefore held only on one machine. The
+repeat compared figures, not databases, and its databases were not kept, so
+the first stage whose database differed is not known.
+
+2. Stages Built Again
+=====================
+
+The top's stages from the tree database on were built again from run 44's
+inputs (run 45's ``4_cts.odb`` and the tile's final views), each with the
+stage's own script and command line, in folders of their own. The global
+route stage was built five times, so that the thread count, the scheduling
+of the threads and the math library's code path could each be told apart.
+
+=====  ==============================================  ========  ==================
+Build  Global route stage                              Time      Database
+=====  ==============================================  ========  ==================
+44     release run, 12 threads, beside the tile's      1,063 s   ``5e46235c``
+       sign-off
+46a    12 threads, beside 46b                          1,217 s   equal to run 44's
+46b    12 threads, beside 46a                          1,202 s   equal to run 44's
+46c    12 threads on four cores (``taskset -c 0-3``)   1,552 s   equal to run 44's
+46d    one thread (``-threads 1``)                     1,945 s   equal to run 44's
+46e    12 threads, math library without its FMA and    1,192 s   equal to run 44's
+       AVX2 code (``GLIBC_TUNABLES``)
+=====  ==============================================  ========  ==================
+
+Every build wrote the same database and route guides, byte for byte, and
+the same log but for the run times. The math library does give other
+results without its FMA and AVX2 code: a test of ``exp``, ``log``, ``pow``,
+``sin`` and ``atan`` over two million arguments hashed to ``f31ee15b``
+with them and ``f9f157a2`` without. The stage's result depends on none of
+the four.
+
+Run 47 took run 44's global route database through the detailed route, the
+ECO and the finish at 12 threads. The detailed route took 5,074 s (4,951 s
+in run 45) with a peak of 27.3 GB, and its violations after each iteration
+were those of run 45, 32,827 to 0 in the 8th. The routed, ECO and final
+databases, the DEF and the netlist equal run 45's, byte for byte, and the
+ECO applied the same 43 swaps. The SPEF files differ only in their
+``*DATE`` line.
+
+3. Outcome
+==========
+
+On the machine of these runs, every stage of both levels repeats exactly:
+the tile in run 42, the top up to the tree in runs 41 and 43, and the top
+from the tree to its final database in runs 46 and 47. No setting of the
+flow changes the result, so none was changed. What made the repeat's top
+differ on the other machine was not found here. The thread count, the
+scheduling and the math library's code path were ruled out, and a cause
+that lies in the other machine cannot be tested on this one.
+
+So a rebuild is now told apart from its release by the SHA-256 sums of
+every stage database and view. ``make signoff`` ends by writing them into
+``runs/ttag_databases.txt`` (``scripts/database_sums.sh``), with the
+machine's core count, instruction-set flags and the OpenROAD version.
+Release 1.0's own sums are kept in ``runs/ttag_release_1.0_databases.txt``.
+Two builds are compared stage by stage with ``diff`` on the two files, and
+the first database that differs names the stage to look into. An ECO on a
+release starts from that release's own databases, which its sums identify.
+
+4. Release 1.0.1
+================
+
+Release 1.0.1 changes no RTL, no limit and no setting of a layout stage.
+The hand-off's constraints are written to read on their own
+(``scripts/handoff_sdc.tcl``), the top's abstract blocks M9 outside the
+supply straps (``scripts/supply_pins_lef.py``), and two checks of the
+project's own, with their bad inputs, read the hand-off after it is written
+(``make handoff-checks``). The testbench gains the ``far_ahead`` case, the
+run records name no folder outside the repository, and the stage databases
+are summed.
