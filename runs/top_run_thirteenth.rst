@@ -54,10 +54,10 @@ Build  Global route stage                              Time      Database
 =====  ==============================================  ========  ==================
 
 Every build wrote the same database and route guides, byte for byte, and
-the same log but for the run times. The math library does give other
-results without its FMA and AVX2 code: a test of ``exp``, ``log``, ``pow``,
-``sin`` and ``atan`` over two million arguments hashed to ``f31ee15b``
-with them and ``f9f157a2`` without. The stage's result depends on none of
+the same log but for the run times (``runs/ttag_top_rebuild_run47.txt``). The math library does give other
+results without its FMA and AVX2 code: ``scripts/libm_probe.c``, which
+hashes ``exp``, ``log``, ``pow``, ``sin``, ``atan`` and ``expf`` over two
+million arguments, gave ``f31ee15b`` with them and ``f9f157a2`` without. The stage's result depends on none of
 the four.
 
 Run 47 took run 44's global route database through the detailed route, the
