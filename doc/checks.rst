@@ -44,11 +44,18 @@ Target                         Input                                     Script
 ``top-latency-bad``            spread and latency limits of 0 ps         ``scripts/tile_clock_latency.tcl``
 ``check-floorplan-top-bad``    placed top with its south row at R0       ``scripts/check_floorplan_top.py``
 ``check-units-bad``            a missing database, an RVT inverter       ``scripts/unit_cells.py``
+``check-lef``                  the hand-off's LEF of both levels         ``scripts/check_lef.py``
+``check-lef-bad``              three broken copies of those LEFs         ``tests/cases/lef_bad/break_lef.py``
+``check-handoff-sdc``          the hand-off's netlists, SPEF and SDC     ``scripts/handoff_sdc_check.py``
+``check-handoff-sdc-bad``      a func file without output budgets, a     ``scripts/handoff_sdc_check.py``
+                               missing hand-off folder
 =============================  ========================================  ===================================
 
 Every check reads the routed database after the ECO stage, or the netlist
 written from it, so that the tree's, the repair's and the ECO's cells are
-counted. ``make signoff`` runs them all, beside the top's sign-off run.
+counted. ``make signoff`` runs them all, beside the top's sign-off run,
+and the two hand-off checks with their bad inputs after ``make handoff``
+(``make handoff-checks``, section 10).
 
 2. Four-State Reset Check
 =========================
@@ -327,3 +334,41 @@ The placed top of the release run passed all 29 items, with tile channels
 of 7.968 to 8.016 um and the clock pin at x = 21.084 um in the channel
 from 18.016 to 26.016 um. Its routed top (run 45) passed all 30, among
 them M8 and M9 carrying only ``VDD`` and ``VSS``.
+
+10. Hand-Off Checks
+===================
+
+Two checks read the hand-off folder once it is written. ``check-lef`` holds
+the abstracts of both levels to the pin edges and layers of the
+integration notes (Minicoy-TTAG Integration Notes, sections 1.3 and 2.1),
+the supply pins to their one layer, and the obstructions to the core on
+every layer below the top one and, on the top's M9, to the outline less the
+supply straps with no gap and no overlap. ``check-handoff-sdc`` times every
+level and mode twice in fresh ``sta`` sessions, once with the written SDC
+file and once with the repository's mode file, and requires the same worst
+setup at SS, worst hold at FF and endpoint counts (Minicoy-TTAG Integration
+Notes, section 1.7.2). Each has a bad target, which passes only when the
+check fails on its bad inputs with the expected reason::
+
+   FAIL check_lef m9_gap.lef: M9 leaves 1,352.890 um2 of the outline open
+   FAIL check_lef jet_pin_m5.lef: pin jet_in_data[0] on M5, not on M4 or M6 as Integration Notes, section 2.1 gives for the west edge
+   FAIL check_lef ring_in_m5.lef: pin ring_in on M5, not on M4 as Implementation Plan, section 6 gives for the west edge
+   FAIL handoff_sdc_check ttag_tile func: setup endpoints at SS 7818 written against 7918 repository; ttag_tile func: hold endpoints at FF 7818 written against 7918 repository
+
+These lines are from the checks on the release run's hand-off (run 45)
+with the top's abstract written again by the current script.
+
+11. Run Records and Database Sums
+=================================
+
+``scripts/run_record.py`` writes the record of a ``make signoff`` run and,
+with ``excerpt``, copies a sign-off log into ``runs/`` with the build
+folder given as ``build/`` and every line that names a folder outside the
+repository left out. ``scripts/test_run_record.py``, run in CI, fails when
+a committed ``runs/*.txt`` file names such a folder. It was seen to fail on
+a record with an absolute build folder appended.
+
+``make database-sums``, the last step of ``make signoff``, writes the
+SHA-256 sums of both levels' stage databases and views into
+``runs/ttag_databases.txt`` (``scripts/database_sums.sh``), and fails when
+a level's final database or views are missing.
