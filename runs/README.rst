@@ -66,9 +66,11 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 43     top, release run                  clock tree       +11.9      0            +8.3       -         -      -            -
 44     top, release run, M2 kept half    global route     +10.1      0            +13.4      0         -      -            -
 45     top, release run, M2 kept half    GDS              +5.8       0            +6.0       0         0      71,376       58,027
+46     top, run 44 rebuilt five ways     global route     +10.1      0            +13.4      0         -      -            -
+47     top, run 45 rebuilt from run 44   finish           +5.8       0            +6.0       0         0      71,376       58,027
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7, 38 and 42 are the tile's, and 8 to 37, 39 to 41 and 43 to 45
+Runs 1 to 7, 38 and 42 are the tile's, and 8 to 37, 39 to 41 and 43 to 47
 the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
 routed tile's views. Runs 15 to 17 are the third, placed again from the
@@ -143,6 +145,13 @@ and +6.028 ps (``runs/signoff.csv``). Run 45's area is the sign-off
 command's standard-cell area (8,078 um2) and macro area (63,298 um2), and
 the cell counts are ``scripts/vt_share.py``'s on the routed databases. Run 45's
 layout is the released top.
+Runs 46 and 47 build the top again from run 45's tree database in folders
+of their own (Top Rebuild Repeatability, Release 1.0.1). Run 46 is the
+global route stage built five times, at 12 threads, at 12 threads on four
+cores, at one thread and with the math library's FMA and AVX2 code off,
+and run 47 the detailed route, ECO and finish from run 44's database. Every
+database equals release 1.0's byte for byte (``runs/ttag_top_rebuild_run47.txt``),
+so their figures are run 44's and run 45's.
 
 Run 21's slack figures are the sign-off command's (its TNS also the
 finish stage's, which equals it), and its DRC figure the deck's count of
@@ -189,6 +198,19 @@ Record                                  Contents
                                         timed, router violations by region
 ``top_run_twelfth.rst``                 runs 42 to 45: the release run, one ``make
                                         signoff`` from a clean checkout
+``top_run_thirteenth.rst``              runs 46 and 47: the top rebuilt from the
+                                        tree on one machine, equal to release 1.0;
+                                        release 1.0.1
+``ttag_top_rebuild_run47.txt``          SHA-256 of runs 46 and 47 against release
+                                        1.0, stage times, router iterations
+``ttag_release_1.0_databases.txt``      SHA-256 of release 1.0's stage databases
+                                        and views (``scripts/database_sums.sh``)
+``ttag_databases.txt``                  the same for the last ``make signoff``
+``ttag_handoff_sdc_check.txt``          hand-off SDC timed against the
+                                        repository's mode files
+``ttag_lef_check.txt``                  the abstract check on the top's LEF
+                                        written again from run 45, and its bad
+                                        inputs
 ``make_signoff_run45.txt``              verdict lines, stage times, peak memory,
                                         router iterations and workload figures of
                                         the release run (``scripts/run_record.py``)
