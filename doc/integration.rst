@@ -817,4 +817,9 @@ Macros                                      typical view only and empty layout, 
                                             estimates (section 8)
 Power                                       167.9 mW without glitch power               run 45
 Parasitics                                  one extraction for SS and FF                run 45
+Rebuild on another machine                  a repeat on another machine of the same     runs 46, 47
+                                            kind gave another top from the global
+                                            route on, for a cause not found; the
+                                            sums of each release's databases tell a
+                                            rebuild apart (section 1.8)
 ==========================================  ==========================================  ============

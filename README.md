@@ -97,8 +97,6 @@ The items below stay open in this release.
 | SRAM model | typical view at every corner, empty layout | timing, power and IR drop that touch a macro are estimates |
 | Equivalence | `scan_en` = 0 only; 61 of 25,451 top compare points rest on 20,000 random cycles | the sign-off command's method at this size |
 | Mutant survivors | top 4 of 30 and 2 of 20 in control; tile 3 of 20 in control, and 1 of 30 before the `carry` case | no behaviour that the specification defines tells them apart, by analysis and simulation but not by proof (`doc/verification.rst`, section 6) |
-| Hand-off constraints | mode files source `constraints/` from the repository's root and `/opt/signoff/sdc.tcl` | the chip must resolve both paths (`doc/integration.rst`, section 1.7) |
-| Top LEF | M9 open between the supply straps | the chip needs its own routing blockage there |
 
 ## Status
 
@@ -109,8 +107,8 @@ Closed:
   passed on the routed databases.
 - `scan_en` is timed in the shift mode at the 100 MHz test clock at both
   levels, and the tile's views carry its arcs to the top.
-- Stages are reused by content, and the pinned thread counts rebuilt the
-  tile's final database and the top's tree database byte for byte.
+- Stages are reused by content, and on one machine the pinned thread
+  counts rebuild every stage database of both levels byte for byte.
 - The RTL is frozen at `0f07cb0`.
 - The top's coverage reaches 100% of lines and branches with the
   `far_ahead` case, which the release run's testbench did not have.
@@ -137,7 +135,8 @@ fetched at build time:
 them off. It first removes the earlier sign-off and check reports, builds
 the tile to its final views, then runs the tile's sign-off beside the
 top's back end, and the top's sign-off beside flat timing and the
-project's checks. The bad inputs of every check and the hand-off follow.
+project's checks. The bad inputs of every check, the hand-off, its two
+checks and the sums of the stage databases follow.
 The project's checks read the routed, post-ECO databases and netlists of
 both levels.
 
@@ -152,7 +151,7 @@ levels.
 
 The CI command is `bash .ci/run`. It checks the generated files against
 their generators, runs
-`python3 -m pytest -q model/test_model.py scripts/test_abstract_pins.py scripts/test_htree_segments.py`,
+`python3 -m pytest -q model/test_model.py scripts/test_abstract_pins.py scripts/test_check_lef.py scripts/test_htree_segments.py scripts/test_run_record.py`,
 then `make ci-function` (`signoff run --only
 lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench` on the tile) and `make ci-flow` (the tile through
@@ -174,8 +173,11 @@ The main targets are listed below.
 | `make flat-timing` | flat timing through the eight tiles at SS and FF |
 | `make check-floorplan-top`, `make check-units` | top floorplan targets on the placed and routed top; cells, flops and SLVT per unit |
 | `make signoff-bad` | every check on its bad inputs, which must fail |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, each SDC file readable on its own |
+| `make handoff-checks` | the abstract check (`check-lef`) and the SDC check against the repository's mode files (`check-handoff-sdc`), each with its bad inputs |
+| `make database-sums` | SHA-256 of both levels' stage databases and views into `runs/ttag_databases.txt` |
 | `SIGNOFF_ARGS=--record` | makes both sign-off runs write `runs/signoff.csv` |
+| `SIGNOFF_ARGS=--release` | judges both levels at the release bars, with nothing open |
 | `TOP_CLOCK_HTREE=0` | the stock clock tree instead of the plan's trunk and H-tree |
 
 The project's own checks are described in `doc/checks.rst`, and the
