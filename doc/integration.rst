@@ -382,9 +382,10 @@ hand-off. The files are checked with::
 
    cd build/handoff && sha256sum -c MANIFEST.sha256
 
-A rebuild on the same machine gives the same layout, netlists and views,
-byte for byte. The SPEF files differ only in their ``*DATE`` line, which
-the writer fills with the time of writing. The stage databases of each
+A rebuild gives the same tile, and the same top from a given tree
+database, byte for byte, but the top's tree stage does not repeat (section
+9). The SPEF files also differ in their ``*DATE`` line, which the writer
+fills with the time of writing. The stage databases of each
 release are summed in ``runs/`` as well, so that a rebuild can be told
 apart from the build that made the hand-off (section 9).
 
@@ -817,9 +818,9 @@ Macros                                      typical view only and empty layout, 
                                             estimates (section 8)
 Power                                       167.9 mW without glitch power               run 45
 Parasitics                                  one extraction for SS and FF                run 45
-Rebuild on another machine                  a repeat on another machine of the same     runs 46, 47
-                                            kind gave another top from the global
-                                            route on, for a cause not found; the
-                                            sums of each release's databases tell a
-                                            rebuild apart (section 1.8)
+Top rebuild                                 the tree stage's detailed placement         runs 49, 51
+                                            mirrored one instance fewer in release
+                                            1.0.1 than in 1.0, so the top differs
+                                            from there; the sums of each release's
+                                            databases tell a rebuild apart
 ==========================================  ==========================================  ============

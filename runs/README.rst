@@ -68,10 +68,14 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 45     top, release run, M2 kept half    GDS              +5.8       0            +6.0       0         0      71,376       58,027
 46     top, run 44 rebuilt five ways     global route     +10.1      0            +13.4      0         -      -            -
 47     top, run 45 rebuilt from run 44   finish           +5.8       0            +6.0       0         0      71,376       58,027
+48     tile, release run 1.0.1           GDS              +103.4     0            +16.3      0         0      4,282        32,658
+49     top, release run 1.0.1            clock tree       +11.9      0            +8.3       -         -      -            -
+50     top, release run 1.0.1            global route     +10.0      0            +13.8      0         -      -            -
+51     top, release run 1.0.1            GDS              +6.6       0            +6.4       0         0      71,370       57,921
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7, 38 and 42 are the tile's, and 8 to 37, 39 to 41 and 43 to 47
-the top's. Runs 12 to 14 are the
+Runs 1 to 7, 38, 42 and 48 are the tile's, and 8 to 37, 39 to 41, 43 to 47
+and 49 to 51 the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
 routed tile's views. Runs 15 to 17 are the third, placed again from the
 floorplan with the routed tile's abstract and with the scan chains
@@ -152,6 +156,14 @@ cores, at one thread and with the math library's FMA and AVX2 code off,
 and run 47 the detailed route, ECO and finish from run 44's database. Every
 database equals release 1.0's byte for byte (``runs/ttag_top_rebuild_run47.txt``),
 so their figures are run 44's and run 45's.
+Runs 48 to 51 are release run 1.0.1, one ``make signoff
+SIGNOFF_ARGS=--release`` from a clean clone of ``2adaa5d``, 3 h 04 min in
+all. Its tile equals run 42, and its top differs from the tree stage's
+detailed placement on (Top Rebuild Repeatability, Release 1.0.1). Run 50's
+figures are the flow's and run 51's the sign-off command's (+6.582 and
++6.356 ps). Run 51's area is the sign-off command's standard-cell area
+(8,072 um2) and macro area (63,298 um2). Run 51's layout is the released
+top of release 1.0.1.
 
 Run 21's slack figures are the sign-off command's (its TNS also the
 finish stage's, which equals it), and its DRC figure the deck's count of
@@ -198,9 +210,14 @@ Record                                  Contents
                                         timed, router violations by region
 ``top_run_twelfth.rst``                 runs 42 to 45: the release run, one ``make
                                         signoff`` from a clean checkout
-``top_run_thirteenth.rst``              runs 46 and 47: the top rebuilt from the
-                                        tree on one machine, equal to release 1.0;
-                                        release 1.0.1
+``top_run_thirteenth.rst``              runs 46 to 51: the top rebuilt from the
+                                        tree, equal to release 1.0; release run
+                                        1.0.1, whose tree stage differs
+``make_signoff_run51.txt``              verdict lines, stage times, peak memory,
+                                        router iterations and workload figures of
+                                        release run 1.0.1
+``ttag_top_signoff_run51.txt``          its two sign-off runs' verdict lines
+``ttag_top_flat_timing_run51.txt``      its flat timing, both corners
 ``ttag_top_rebuild_run47.txt``          SHA-256 of runs 46 and 47 against release
                                         1.0, stage times, router iterations
 ``ttag_release_1.0_databases.txt``      SHA-256 of release 1.0's stage databases

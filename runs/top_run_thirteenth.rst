@@ -68,27 +68,68 @@ databases, the DEF and the netlist equal run 45's, byte for byte, and the
 ECO applied the same 43 swaps. The SPEF files differ only in their
 ``*DATE`` line.
 
-3. Outcome
+3. Release Run 1.0.1
+====================
+
+Runs 48 to 51 are one ``make signoff SIGNOFF_ARGS=--release`` from a new
+clone of ``2adaa5d`` into an empty build folder, at the pinned thread
+counts. It ended with exit status 0 after 3 h 04 min 20 s, with no process
+above 27.0 GB (``runs/make_signoff_run51.txt``), and read::
+
+   SIGNOFF PASS ttag_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ttag_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` passed at both levels against ``runs/signoff.csv``, which the
+run did not rewrite. Every project check passed, every bad input failed,
+and the two hand-off checks passed with their bad inputs failing
+(``runs/ttag_handoff_sdc_check.txt``). The workload FIGURE lines of the
+RTL and of all four gate-level runs read 28 cycles and 220 triplets per
+crossing and a latency of 62 cycles.
+
+Every stage database of the tile, and the top's up to ``4_1_tree.odb``,
+equals release 1.0's (``runs/ttag_databases.txt`` against
+``runs/ttag_release_1.0_databases.txt``). The top's ``4_cts.odb`` does
+not. The two tree-stage logs differ in two lines only, both from the
+detailed placement at the end of the stage::
+
+   release 1.0.1   [INFO DPL-0020] Mirrored 25824 instances
+   release 1.0     [INFO DPL-0020] Mirrored 25825 instances
+   release 1.0.1   [INFO DPL-0022] HPWL after           593723.1 u
+   release 1.0     [INFO DPL-0022] HPWL after           593723.3 u
+
+From there the top follows another route, and its figures are those of the
+repeat on the other machine in section 1, to the cell.
+
+===========================================  ================  ================
+Figure                                       Release 1.0 (45)  Release 1.0.1 (51)
+===========================================  ================  ================
+detailed route, violations after iteration   32,827            33,712
+0
+detailed route, first iteration with 0       8th               13th
+ECO flavour swaps                            43                54
+routed cells                                 58,027            57,921
+sign-off setup SS / hold FF                  +5.814 / +6.028   +6.582 / +6.356
+flat timing setup SS / hold FF               +5.8 / +6.0       +4.7 / +6.4
+clock latency max, spread at SS              557.4, 76.6 ps    557.4, 77.4 ps
+power, IR drop                               167.9 mW, 1.41%   167.9 mW, 1.41%
+===========================================  ================  ================
+
+4. Outcome
 ==========
 
-On the machine of these runs, every stage of both levels repeats exactly:
-the tile in run 42, the top up to the tree in runs 41 and 43, and the top
-from the tree to its final database in runs 46 and 47. No setting of the
-flow changes the result, so none was changed. What made the repeat's top
-differ on the other machine was not found here. The thread count, the
-scheduling and the math library's code path were ruled out, and a cause
-that lies in the other machine cannot be tested on this one.
+The stage that does not repeat is the top's tree stage, at the detailed
+placer's mirroring pass (``DPL-0020``), which flipped one instance more or
+less in two builds of the same inputs on the same machine. Runs 41, 43
+and 44 and the repeat's first part had happened to agree. The global
+route, detailed route, ECO and finish stages repeat exactly from a given
+tree database (runs 46 and 47), whatever the thread count, the scheduling
+or the math library's code path. No setting of the flow was changed for
+this release, because no fix of the mirroring pass was made and tested
+within it, so the item stays open. The SHA-256 sums of every stage
+database and view, which ``make signoff`` now writes, tell a rebuild apart
+from its release and name the first stage that differs.
 
-So a rebuild is now told apart from its release by the SHA-256 sums of
-every stage database and view. ``make signoff`` ends by writing them into
-``runs/ttag_databases.txt`` (``scripts/database_sums.sh``), with the
-machine's core count, instruction-set flags and the OpenROAD version.
-Release 1.0's own sums are kept in ``runs/ttag_release_1.0_databases.txt``.
-Two builds are compared stage by stage with ``diff`` on the two files, and
-the first database that differs names the stage to look into. An ECO on a
-release starts from that release's own databases, which its sums identify.
-
-4. Release 1.0.1
+5. Release 1.0.1
 ================
 
 Release 1.0.1 changes no RTL, no limit and no setting of a layout stage.

@@ -59,6 +59,42 @@ of the top's 1,120 windows, and the 377,956 markers in rules that stock
 blocks break too are not judged by the command. The run records are in
 `runs/README.rst`, and the sign-off history in `runs/status_history.rst`.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit `2adaa5d`. One `make signoff SIGNOFF_ARGS=--release`
+from a clean clone of it, into an empty build folder, ended with exit
+status 0 after 3 h 04 min, with no process above 27.0 GB
+(`runs/make_signoff_run51.txt`, runs 48 to 51). It read:
+
+    SIGNOFF PASS ttag_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ttag_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+`record` passed at both levels against `runs/signoff.csv`, every project
+check passed, every bad input failed, and the hand-off's LEF and SDC
+checks passed. Since release 1.0 it changes no RTL, limit or layout
+setting. The hand-off SDC files read on their own, with each budget's
+reference register recorded (`doc/integration.rst`, section 1.7). The
+top's LEF blocks M9 outside the supply straps (section 1.3). The
+`far_ahead` case brings the top's coverage to 100%, the run records name
+no folder outside the repository, and `make signoff` writes the SHA-256 of
+every stage database (`runs/ttag_databases.txt`).
+
+The tile equals release 1.0's, byte for byte. The top does not: the
+detailed placement at the end of its tree stage mirrored one instance fewer
+(Top Rebuild Repeatability, Release 1.0.1), and from there it routed to
+57,921 cells with +6.582 ps setup at SS and +6.356 ps hold at FF (flat
+timing +4.7 and +6.4 ps), a latency of at most 557.4 ps and a spread of
+77.4 ps at SS. The targets table above gives release 1.0's figures, which
+the release 1.0.1 run holds within the `record` tolerance. Release 1.0's
+databases are summed in `runs/ttag_release_1.0_databases.txt`.
+
+The items below stay open in release 1.0.1, besides those of release 1.0
+that follow.
+
+| Item | Figure | Reason |
+|---|---|---|
+| Top rebuild | the tree stage's detailed placement mirrored 25,824 instances against 25,825 in two builds of the same inputs | the placer's mirroring pass does not repeat; no fix made yet, so a rebuild is told apart from a release by the database sums |
+
 ## Release 1.0
 
 Release 1.0 is commit `1c613b6`. One `make signoff SIGNOFF_ARGS=--record`
@@ -107,13 +143,14 @@ Closed:
   passed on the routed databases.
 - `scan_en` is timed in the shift mode at the 100 MHz test clock at both
   levels, and the tile's views carry its arcs to the top.
-- Stages are reused by content, and on one machine the pinned thread
-  counts rebuild every stage database of both levels byte for byte.
+- Stages are reused by content. The pinned thread counts rebuild the
+  tile and the top's global route, detailed route, ECO and finish byte for
+  byte, but not the top's tree stage (release 1.0.1).
 - The RTL is frozen at `0f07cb0`.
 - The top's coverage reaches 100% of lines and branches with the
   `far_ahead` case, which the release run's testbench did not have.
 
-Open: the items of Release 1.0 above.
+Open: the items of Releases 1.0.1 and 1.0 above.
 
 ## Tools
 
