@@ -107,7 +107,7 @@ $(eval $(call tile_stage,2_3_pins,pins,,2_2_scan))
 $(eval $(call tile_stage,2_4_power,power,,2_3_pins))
 $(eval $(call tile_stage,3_1_global,global_place,flow/common/scan_stitch.tcl,2_4_power))
 $(eval $(call tile_stage,3_2_repair,repair,,3_1_global))
-$(eval $(call tile_stage,3_3_placed,detail_place,,3_2_repair))
+$(eval $(call tile_stage,3_3_placed,detail_place,flow/common/mirror.tcl,3_2_repair))
 
 .PHONY: tile-global tile-placed
 tile-global: $(TILE_DIR)/3_1_global.odb

@@ -28,7 +28,7 @@ $(TILE_DIR)/$(1).odb: $(call sig,tile_$(1)) $(TILE_DIR)/$(4).odb
 	  $(call openroad_at,$(TILE_THREADS)) flow/tile/$(2).tcl; } 2>&1 | tee $(TILE_DIR)/logs/$(1).log
 endef
 
-$(eval $(call tile_backend_stage,4_cts,cts,,3_3_placed))
+$(eval $(call tile_backend_stage,4_cts,cts,flow/common/mirror.tcl,3_3_placed))
 $(eval $(call tile_backend_stage,5_route,route,,4_cts))
 $(eval $(call tile_backend_stage,5_1_eco,eco,,5_route))
 $(eval $(call tile_backend_stage,6_final,finish,,5_1_eco))

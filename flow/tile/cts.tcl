@@ -69,7 +69,8 @@ buffer_bare_ports
 global_connect
 
 detailed_placement
-optimize_mirroring
+source flow/common/mirror.tcl
+mirror_cells
 check_legal
 
 # ---------------------------------------------------------------------------

@@ -12,7 +12,8 @@ set_layer_estimates $top_routing_layer
 set_dont_use $dont_use_cells
 
 detailed_placement
-optimize_mirroring
+source flow/common/mirror.tcl
+mirror_cells
 check_legal
 
 # ---------------------------------------------------------------------------

@@ -43,8 +43,8 @@ $(eval $(call top_stage,2_1_floorplan,floorplan,,top_inputs,$(TOP_SYNTH) $(TILE_
 $(eval $(call top_stage,2_2_power,power,flow/top/grid.tcl,top_2_1_floorplan,$(TOP_DIR)/2_1_floorplan.odb))
 $(eval $(call top_stage,3_1_global,global_place,flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(TOP_SDC),top_2_2_power,$(TOP_DIR)/2_2_power.odb))
 $(eval $(call top_stage,3_2_repair,repair,$(TOP_SDC),top_3_1_global,$(TOP_DIR)/3_1_global.odb))
-$(eval $(call top_stage,3_3_placed,detail_place,$(TOP_SDC),top_3_2_repair,$(TOP_DIR)/3_2_repair.odb))
-$(eval $(call top_stage,4_cts,cts,$(TOP_SDC) flow/common/scan_stitch.tcl flow/top/centre_tiles.tcl flow/top/latency.tcl flow/top/htree.tcl flow/top/split_branches.tcl flow/top/balance_leaves.tcl,top_3_3_placed,$(TOP_DIR)/3_3_placed.odb))
+$(eval $(call top_stage,3_3_placed,detail_place,$(TOP_SDC) flow/common/mirror.tcl,top_3_2_repair,$(TOP_DIR)/3_2_repair.odb))
+$(eval $(call top_stage,4_cts,cts,$(TOP_SDC) flow/common/mirror.tcl flow/common/scan_stitch.tcl flow/top/centre_tiles.tcl flow/top/latency.tcl flow/top/htree.tcl flow/top/split_branches.tcl flow/top/balance_leaves.tcl,top_3_3_placed,$(TOP_DIR)/3_3_placed.odb))
 $(eval $(call top_stage,5_1_groute,global_route,$(TOP_SDC) flow/top/htree.tcl scripts/htree_segments.py scripts/htree_layers.py,top_4_cts,$(TOP_DIR)/4_cts.odb))
 $(eval $(call top_stage,5_2_route,detail_route,,top_5_1_groute,$(TOP_DIR)/5_1_groute.odb))
 

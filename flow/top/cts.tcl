@@ -199,7 +199,8 @@ repair_hold -setup_margin $cts_setup_margin -max_buffer_percent 30
 global_connect
 
 detailed_placement
-optimize_mirroring
+source flow/common/mirror.tcl
+mirror_cells
 check_legal
 
 # ---------------------------------------------------------------------------

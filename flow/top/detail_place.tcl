@@ -10,7 +10,8 @@ read_constraints $flow_sdc
 set_layer_estimates $top_routing_layer
 
 detailed_placement
-optimize_mirroring
+source flow/common/mirror.tcl
+mirror_cells
 check_legal
 
 estimate_parasitics -placement
