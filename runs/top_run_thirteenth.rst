@@ -127,7 +127,8 @@ or the math library's code path. No setting of the flow was changed for
 this release, because no fix of the mirroring pass was made and tested
 within it, so the item stays open. The SHA-256 sums of every stage
 database and view, which ``make signoff`` now writes, tell a rebuild apart
-from its release and name the first stage that differs.
+from its release and name the first stage that differs. The cause was
+found and fixed afterwards (Top Mirroring Order, Release 1.0.2).
 
 5. Release 1.0.1
 ================
