@@ -408,7 +408,7 @@ north    ``l1a_*``, ``ro_*``                   80     M5, M7  over the west stri
 south    ``clk``                               1      M5, M7  mouth of the first SRAM
                                                               channel, 21.1 um from the
                                                               die's west edge in run 45
-south    ``rst_n``, ``ring_*``, ``scan_en``,   12     M5, M7  west half of the west strip
+south    ``rst_n``, ``ring_*``, ``scan_en``,   11     M5, M7  west half of the west strip
          ``scan_in`` and ``scan_out`` [0:1]
 south    ``scan_in`` and ``scan_out`` of the   32     M5, M7  channel west of each tile
          tile chains, 8 per tile column                       column
