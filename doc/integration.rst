@@ -27,6 +27,16 @@ give 28 cycles and 220 triplets per crossing, and a constant latency of
 62 core cycles from a crossing's first beat to its trigger object
 (``latency_cycles`` 62, ``max_latency_cycles`` 62).
 
+Release 1.0.2 (runs 52 to 55, commit ``19d90d3``) takes the placer's
+mirroring pass in a fixed order, so that the top's tree stage rebuilds the
+same (Top Mirroring Order, Release 1.0.2). Its tile equals run 42's, byte
+for byte, and its top differs from run 45's from the end of the tree stage
+on. The sections below give run 45's figures where they were measured on
+the top's routed layout. Release 1.0.2's own hand-off sums are in
+``runs/ttag_handoff_manifest.txt``, its stage databases in
+``runs/ttag_databases.txt`` and its sign-off figures in
+``runs/signoff.csv`` and the README.
+
 The release run is the first to route the whole top with half of M2 kept
 from the global router for the cells' pin access (``groute_m2_adjustment``
 0.5). Its top placement and clock tree are identical to those of run 41,
@@ -818,9 +828,4 @@ Macros                                      typical view only and empty layout, 
                                             estimates (section 8)
 Power                                       167.9 mW without glitch power               run 45
 Parasitics                                  one extraction for SS and FF                run 45
-Top rebuild                                 the tree stage's detailed placement         runs 49, 51
-                                            mirrored one instance fewer in release
-                                            1.0.1 than in 1.0, so the top differs
-                                            from there; the sums of each release's
-                                            databases tell a rebuild apart
 ==========================================  ==========================================  ============

@@ -72,10 +72,14 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 49     top, release run 1.0.1            clock tree       +11.9      0            +8.3       -         -      -            -
 50     top, release run 1.0.1            global route     +10.0      0            +13.8      0         -      -            -
 51     top, release run 1.0.1            GDS              +6.6       0            +6.4       0         0      71,370       57,921
+52     tile, release run 1.0.2           GDS              +103.4     0            +16.3      0         0      4,282        32,658
+53     top, release run 1.0.2            clock tree       +11.9      0            +8.3       -         -      -            -
+54     top, release run 1.0.2            global route     +10.0      0            +13.8      0         -      -            -
+55     top, release run 1.0.2            GDS              +6.6       0            +5.4       0         0      71,371       57,936
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7, 38, 42 and 48 are the tile's, and 8 to 37, 39 to 41, 43 to 47
-and 49 to 51 the top's. Runs 12 to 14 are the
+Runs 1 to 7, 38, 42, 48 and 52 are the tile's, and 8 to 37, 39 to 41, 43
+to 47, 49 to 51 and 53 to 55 the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
 routed tile's views. Runs 15 to 17 are the third, placed again from the
 floorplan with the routed tile's abstract and with the scan chains
@@ -164,6 +168,15 @@ figures are the flow's and run 51's the sign-off command's (+6.582 and
 +6.356 ps). Run 51's area is the sign-off command's standard-cell area
 (8,072 um2) and macro area (63,298 um2). Run 51's layout is the released
 top of release 1.0.1.
+Runs 52 to 55 are release run 1.0.2 from a clean clone of ``19d90d3``,
+with the mirroring pass in a fixed order. Its tile equals run 42, and its
+top's tree stage equals three earlier builds of it (Top Mirroring Order,
+Release 1.0.2). Its ``make signoff`` stopped when the top's sign-off run
+ran out of memory beside a record run, and the remaining sign-off steps
+were made by hand on the same build. Run 55's slack figures are the
+sign-off command's (+6.640 and +5.425 ps), and its area the sign-off
+command's standard-cell area (8,073 um2) and macro area (63,298 um2).
+Run 55's layout is the released top of release 1.0.2.
 
 Run 21's slack figures are the sign-off command's (its TNS also the
 finish stage's, which equals it), and its DRC figure the deck's count of
@@ -213,6 +226,17 @@ Record                                  Contents
 ``top_run_thirteenth.rst``              runs 46 to 51: the top rebuilt from the
                                         tree, equal to release 1.0; release run
                                         1.0.1, whose tree stage differs
+``top_run_fourteenth.rst``              runs 52 to 55: the mirroring pass in a
+                                        fixed order, three equal builds of the
+                                        tree stage, release run 1.0.2
+``ttag_top_mirror_probe.txt``           the tool's mirroring pass and the
+                                        project's on one placement under five
+                                        allocator settings, three times
+``make_signoff_run55.txt``              verdict lines, stage times, peak memory,
+                                        router iterations and workload figures of
+                                        release run 1.0.2 up to its stop
+``ttag_top_signoff_run55.txt``          its two sign-off runs' verdict lines
+``ttag_top_flat_timing_run55.txt``      its flat timing, both corners
 ``make_signoff_run51.txt``              verdict lines, stage times, peak memory,
                                         router iterations and workload figures of
                                         release run 1.0.1

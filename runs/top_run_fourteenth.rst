@@ -88,9 +88,102 @@ another result. A third build, with
 the way. All three wrote ``4_cts.odb`` with SHA-256 ``2a14e9a29f36ed65``,
 the database that the probe's new pass wrote from the saved placement.
 
-RELEASE-RUN-TREE
+The release run (section 4) built the stage a fourth time, inside ``make
+signoff`` from a new clone, and wrote the same ``4_cts.odb``
+(``runs/ttag_databases.txt``). Its legal placement and ``4_1_tree.odb``
+equal those of releases 1.0 and 1.0.1, and its tile equals release 1.0's.
 
 4. Release Run 1.0.2
 ====================
 
-RELEASE-RUN
+The first attempt, ``make signoff SIGNOFF_ARGS="--release --record"``,
+stopped after the tile's views, 32 min in, because the sign-off command
+refuses to record in a release run::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+It was started again without ``--record`` from a new clone of
+``19d90d3`` into an empty build folder, so that ``record`` compares the
+release with ``runs/signoff.csv``. It built both levels, and the tile's
+sign-off run read::
+
+   SIGNOFF PASS ttag_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's stages took these routes (run 53 is its tree stage, run 54 its
+global route and run 55 its GDS):
+
+=================================================  ================  ================
+Figure                                             Release 1.0.1     Release 1.0.2
+=================================================  ================  ================
+tree stage, mirrored cells                         25,824            25,824
+global route after repair, setup SS / hold FF      +10.0 / +13.8 ps  +10.0 / +13.8 ps
+detailed route, violations after iteration 0       33,712            33,670
+detailed route, first iteration with 0             13th              9th
+detailed route, time and peak                      4,350 s, 28.3 GB  5,209 s, 28.4 GB
+ECO flavour swaps                                  54                47
+flow's final timing, setup SS / hold FF            +6.6 / +6.4 ps    +6.6 / +5.4 ps
+=================================================  ================  ================
+
+The router's violations after each iteration were 33,670, 8,712, 6,980,
+405, 45, 6, 6, 1 and 0.
+
+To record the new figures, a sign-off run of the top with ``--record`` was
+started from a second clone of ``19d90d3`` on the release run's databases,
+beside the release run's own sign-off run of the top, flat timing and
+checks. Together they ran out of memory, and the kernel ended the release
+run's sign-off process (``Out of memory: Killed process ... (python3)
+anon-rss:10842336kB``) after ``power``, 34 min into it. ``make signoff``
+stopped with exit status 2 after 3 h 00 min. The layout was not at fault.
+The sign-off steps of the ``signoff`` recipe that had not run were then
+made by hand, in the same clone and build folder, with nothing rebuilt::
+
+   make -j2 signoff-checks SIGNOFF_ARGS=--release
+   make -j4 signoff-bad SIGNOFF_ARGS=--release
+   make handoff
+   make -j4 handoff-checks CHECK_TOP_LEF=build/handoff/ttag_top/ttag_top.lef CHECK_TILE_LEF=build/handoff/ttag_tile/ttag_tile.lef
+   make database-sums
+
+Before the stop, every project check of the ``signoff-checks`` phase had
+passed on the routed databases (``runs/make_signoff_run55.txt``)::
+
+   [INFO FLW-0060] every tile latency within 590.0 ps, and the spread within 100.0 ps
+   PASS vt_share ttag_top: SLVT 13390 of 57936 cells, 23.1 % against 35 %, utilization 68.8 %
+   PASS scan_shift ttag_top: 18 chains of 7740/28/2412/1513/... flops shift at 10 ns
+   PASS check_floorplan_top 6_final.odb routed: 30 checks
+   PASS unit_cells ttag_top: 57936 cells in 14 units and its own, 7768 flops, 4945 inverters behind flops, 13390 SLVT
+   PASS flat_timing slow: setup and hold slack positive in func, ring, shift
+   PASS flat_timing fast: setup and hold slack positive in func, ring, shift
+
+The sign-off run with ``--record`` took 52 min beside the rest, with a
+peak of 14.1 GB, and read::
+
+   SIGNOFF PASS ttag_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote +6.640 ps of setup slack at SS, +5.425 ps of hold slack at FF,
+167.893 mW, 8,073.14 um2 of standard cells and 672,642 um of wire into
+``runs/signoff.csv`` (``runs/ttag_top_record_run55.txt``), against
++5.814 ps, +6.028 ps, 167.889 mW, 8,078.14 um2 and 672,786 um for release
+1.0. The hold slack is 0.6 ps lower than release 1.0's and 0.9 ps lower
+than release 1.0.1's, and it still passes.
+
+The resumed sign-off run of the top with ``--release`` was still running
+when this record was written. Its verdict, the bad inputs and the hand-off
+follow below when they have ended.
+
+5. Handling Error
+=================
+
+While the resumed steps ran, ``make top-image`` was called in the release
+clone with ``SIGNATURES`` pointed at an empty folder, to draw the routed
+picture without touching the stage signatures. With no signature to match,
+make synthesised both levels again and rebuilt the tile's stages up to the
+tree, in the release run's build folder, before the call was stopped
+during the tile's route. The rebuilt tile databases equal release 1.0's,
+byte for byte, and the two netlists differ from release 1.0.1's only in
+the clone's path in their source attributes, so the files that the
+sign-off steps read held the same content. Their dates were set back so
+that later make calls would not rebuild from them. The tile's stage logs
+up to the route were overwritten by those of the rebuild, which is why the
+tile's stage times in ``runs/make_signoff_run55.txt`` are taken from the
+record written before it. The picture ``runs/ttag_top_route.png`` was
+then drawn with the recipe's KLayout command, outside make.

@@ -9,7 +9,7 @@ for readout in six SRAM macros. It is one tile (`ttag_tile`) hardened once
 and placed eight times, and a top (`ttag_top`) with the aligner, crossbar,
 merge, selector, readout and register ring.
 
-<img src="runs/ttag_top_route.png" width="600" alt="Routed top: eight tiles, six SRAMs and the clock trunk and H-tree on M6 (red) and M7 (orange), run 45">
+<img src="runs/ttag_top_route.png" width="600" alt="Routed top: eight tiles, six SRAMs and the clock trunk and H-tree on M6 (red) and M7 (orange), run 55">
 
 ## Targets and Results
 
@@ -59,6 +59,41 @@ of the top's 1,120 windows, and the 377,956 markers in rules that stock
 blocks break too are not judged by the command. The run records are in
 `runs/README.rst`, and the sign-off history in `runs/status_history.rst`.
 
+## Release 1.0.2
+
+Release 1.0.2 is commit `19d90d3`. It is release 1.0.1 with a top that
+rebuilds the same. One `make signoff SIGNOFF_ARGS=--release` from a clean
+clone of it, into an empty build folder, built both levels (runs 52 to
+55) and read `SIGNOFF PASS ttag_tile: 28 passed`. It then stopped after
+3 h 00 min, because a second sign-off run of the top, started beside it to
+record the new figures, left too little memory, and the kernel ended the
+release run's sign-off process. The remaining steps of the `signoff`
+recipe were made by hand in the same clone and build folder, rebuilding
+nothing (runs/top_run_fourteenth.rst, section 4). Their verdicts are given there as they ended.
+
+`record` compared the release with release 1.0's figures in
+`runs/signoff.csv`. The separate run with `--record` read `SIGNOFF PASS
+ttag_top: 29 passed` on the same databases and wrote the top's new
+figures into `runs/signoff.csv` (`runs/ttag_top_record_run55.txt`). The
+command refuses `--record` in a release run.
+
+The only change since release 1.0.1 is in the flow. The placer's
+mirroring pass took nets of equal length in the order of their addresses
+in memory, so it could flip other cells from one build to the next, and it
+did so at the end of the top's tree stage in releases 1.0 and 1.0.1.
+`flow/common/mirror.tcl` makes the same moves by the same rule in a fixed
+order, at the legal placement and the tree stage of both levels (Top
+Mirroring Order, Release 1.0.2). Four builds of the top's tree stage with
+it, one of them in this run, wrote the same database. The tile and the
+top's legal placement are the same as in releases 1.0 and 1.0.1, byte for
+byte, and the top differs from the end of its tree stage on. Its sign-off
+figures are +6.640 ps of setup slack at SS and +5.425 ps of hold slack at
+FF, 167.9 mW and 8,073 um2 of standard cells, and its detailed route
+reached 0 violations in the 9th iteration after 5,209 s.
+
+Release 1.0.1's open item on the top's rebuild is closed. The items of
+release 1.0 below stay open.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit `2adaa5d`. One `make signoff SIGNOFF_ARGS=--release`
@@ -93,7 +128,7 @@ that follow.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Top rebuild | the tree stage's detailed placement mirrored 25,824 instances against 25,825 in two builds of the same inputs | the placer's mirroring pass does not repeat; no fix made yet, so a rebuild is told apart from a release by the database sums |
+| Top rebuild | the tree stage's detailed placement mirrored 25,824 instances against 25,825 in two builds of the same inputs | the placer's mirroring pass does not repeat; closed in release 1.0.2 |
 
 ## Release 1.0
 
@@ -143,14 +178,17 @@ Closed:
   passed on the routed databases.
 - `scan_en` is timed in the shift mode at the 100 MHz test clock at both
   levels, and the tile's views carry its arcs to the top.
-- Stages are reused by content. The pinned thread counts rebuild the
-  tile and the top's global route, detailed route, ECO and finish byte for
-  byte, but not the top's tree stage (release 1.0.1).
+- Stages are reused by content, and every stage of both levels has given
+  equal databases in two or more builds of the same inputs at the pinned
+  thread counts. The top's tree stage does so since the mirroring pass
+  runs in a fixed order (release 1.0.2). The top's later stages were
+  built twice from release 1.0's tree database (runs 46 and 47), and only
+  once from release 1.0.2's.
 - The RTL is frozen at `0f07cb0`.
 - The top's coverage reaches 100% of lines and branches with the
   `far_ahead` case, which the release run's testbench did not have.
 
-Open: the items of Releases 1.0.1 and 1.0 above.
+Open: the items of Release 1.0 above.
 
 ## Tools
 
