@@ -166,9 +166,15 @@ It wrote +6.640 ps of setup slack at SS, +5.425 ps of hold slack at FF,
 1.0. The hold slack is 0.6 ps lower than release 1.0's and 0.9 ps lower
 than release 1.0.1's, and it still passes.
 
-The resumed sign-off run of the top with ``--release`` was still running
-when this record was written. Its verdict, the bad inputs and the hand-off
-follow below when they have ended.
+The resumed sign-off run of the top with ``--release`` compared the
+layout with release 1.0's figures in ``runs/signoff.csv``, before the
+record run rewrote them, and read (``runs/ttag_top_signoff_run55.txt``)::
+
+   SIGNOFF PASS ttag_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing through the eight tiles read +4.7 ps of setup slack at SS and
++5.4 ps of hold slack at FF, and every project check passed again. The
+bad inputs, the hand-off and its checks ran after it.
 
 5. Handling Error
 =================
