@@ -74,8 +74,14 @@ nothing (runs/top_run_fourteenth.rst, section 4). The top's sign-off run read:
     SIGNOFF PASS ttag_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Flat timing through the eight tiles read +4.7 ps of setup slack at SS and
-+5.4 ps of hold slack at FF, and every project check passed again. The
-bad inputs, the hand-off and its checks ran after it.
++5.4 ps of hold slack at FF, and every project check passed again.
+The bad inputs all failed as they must. The hand-off was written, the
+LEF check passed on both levels' abstracts and rejected its three broken
+copies, and the hand-off SDC check read ``PASS handoff_sdc_check: 8 levels
+and modes agree`` and failed on its two bad inputs. The steps made by hand
+ended with exit status 0, and ``runs/ttag_databases.txt``,
+``runs/ttag_handoff_manifest.txt``, ``runs/ttag_handoff_sdc_check.txt`` and
+the latency and boundary reports are theirs.
 
 `record` compared the release with release 1.0's figures in
 `runs/signoff.csv`. The separate run with `--record` read `SIGNOFF PASS
