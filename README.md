@@ -77,10 +77,10 @@ Flat timing through the eight tiles read +4.7 ps of setup slack at SS and
 +5.4 ps of hold slack at FF, and every project check passed again.
 The bad inputs all failed as they must. The hand-off was written, the
 LEF check passed on both levels' abstracts and rejected its three broken
-copies, and the hand-off SDC check read ``PASS handoff_sdc_check: 8 levels
-and modes agree`` and failed on its two bad inputs. The steps made by hand
-ended with exit status 0, and ``runs/ttag_databases.txt``,
-``runs/ttag_handoff_manifest.txt``, ``runs/ttag_handoff_sdc_check.txt`` and
+copies, and the hand-off SDC check read `PASS handoff_sdc_check: 8 levels
+and modes agree` and failed on its two bad inputs. The steps made by hand
+ended with exit status 0, and `runs/ttag_databases.txt`,
+`runs/ttag_handoff_manifest.txt`, `runs/ttag_handoff_sdc_check.txt` and
 the latency and boundary reports are theirs.
 
 `record` compared the release with release 1.0's figures in
@@ -104,7 +104,11 @@ FF, 167.9 mW and 8,073 um2 of standard cells, and its detailed route
 reached 0 violations in the 9th iteration after 5,209 s.
 
 Release 1.0.1's open item on the top's rebuild is closed. The items of
-release 1.0 below stay open.
+release 1.0 below stay open, and so does the one below.
+
+| Item | Figure | Reason |
+|---|---|---|
+| One uninterrupted release run | `make signoff` stopped at the top's sign-off after 3 h 00 min; its last steps were made by hand on the same build | a record run started beside it exhausted the memory; a run with nothing beside it is still to be made |
 
 ## Release 1.0.1
 
