@@ -77,7 +77,8 @@
       "+test=collide",
       "+test=rst_core",
       "+test=rst_ring",
-      "+test=ring_busy"
+      "+test=ring_busy",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -115,9 +115,10 @@ They are listed below with the same columns.
        crossing 99 and is flagged, and so is every crossing older than the
        gap.
      - high
-     - The position advances by the ID step modulo ``ORBIT``, and every
-       record carries its position as a tag, so a skipped position is never
-       returned as data.
+     - The position advances by the ID step modulo ``ORBIT``, every
+       record carries its position as a tag, and each write clears the
+       written flags of the positions that its step passes over, so a
+       skipped position is unavailable and never returned as data.
      - ``test=readout`` on the ``gaps`` case: L1A for 100 after 100, 101,
        103, 104 returns 100's record.
    * - S2

@@ -285,10 +285,13 @@ File                       Use
                            cell and ``scan_en`` free at 891 ps
 =========================  ==================================================
 
-Each file holds the clocks with their uncertainty and propagated latency,
-the port budgets, the bound from ``ring_clk`` to ``clk``, the output loads,
+Each file holds the clocks with their propagated latency, the port budgets,
+the bound from ``ring_clk`` to ``clk``, the output loads,
 ``BUFx4_ASAP7_75t_L`` on every input except in the views file, the case
-analysis of its mode and the derates. In the repository the mode files
+analysis of its mode and the derates. Every file except the top's views file
+also sets the clock uncertainty. The top's Liberty views leave uncertainty to
+the chip's own constraints for its clocks, so that it is not counted twice,
+and the top's views hold slack is therefore 8 ps above the func file's. In the repository the mode files
 source their parts (``ports``, ``driver`` and ``paths`` of the top,
 ``clocks``, ``ports``, ``driver`` and ``crossings`` of the tile), and the
 sign-off reads them there. The placement file (``flow``) has no hand-off
@@ -602,9 +605,12 @@ Reset           Effect alone
                 unchanged, so no reload is needed.
 ``ring_rst_n``  Resets the ring control and the ring-done flag. A load stops,
                 and the contents keep the bits shifted so far. ``cfg_ready``
-                falls two or three core cycles later. Crossings in flight
-                finish and their records are written, but no object is sent
-                while ``cfg_ready`` is low, and no crossing is accepted.
+                falls two or three core cycles after the ``ring_clk`` edge
+                that follows the one that samples the reset. Crossings in
+                flight finish and their records are written, with slots
+                captured after ``cfg_ready`` falls taken as empty, but no
+                object is sent while ``cfg_ready`` is low, and no crossing is
+                accepted.
 ==============  ==================================================================
 
 The edge that first samples ``ring_rst_n`` low still shifts, because each
@@ -639,8 +645,9 @@ while the ring shifts. A load runs as follows.
 1. Stop the first beats and wait until the last accepted crossing has
    reached E0 + 62.
 2. Drive ``ring_rst_n`` low for at least one ``ring_clk`` edge, then high.
-   ``cfg_ready`` falls two or three core cycles after the reset is
-   registered, and so is low before the first shift. Without the reset,
+   ``cfg_ready`` falls two or three core cycles after the ``ring_clk``
+   edge that follows the one that samples ``ring_rst_n`` low, and so is low
+   before the first shift. Without the reset,
    the first shift would clear the flag only after it had changed the
    configuration.
 3. From the ``ring_clk`` edge after the one that first samples

@@ -145,8 +145,8 @@ L1A with eight requests queued                 Dropped. ``st_overflow`` is set i
 L1A for a crossing not yet written             ``st_unavail``; the age is at least 512
                                                because IDs count modulo ``ORBIT``.
 L1A for an expired crossing (age >= 512)       ``st_unavail``.
-L1A for a skipped position                     ``st_mismatch`` (old tag), or ``st_unavail``
-                                               when its address is unwritten since reset.
+L1A for a skipped position                     ``st_unavail``. The step that passed over
+                                               the position cleared its written flag.
 L1A at A with ``rst_n`` low at A - 3 to A      Ignored, not queued.
 L1A sampled at R + 4, first edge after reset   Accepted and queued.
 Early first beat (< 28 cycles)                 Discarded, ``err_drop`` in the next object.
@@ -162,11 +162,13 @@ First beat at R + 4                            Accepted, object at R + 66.
 ``ring_rst_n`` low in mid-load                 Shifting stops from the ring edge after the
                                                one that samples it low, the flag clears,
                                                contents keep the bits already shifted.
-Ring load while the core runs                  No object is sent while ``cfg_ready`` is low,
-                                               and no crossing is accepted. Objects of
-                                               crossings in flight that end while it is low
-                                               are not sent; their records are written with
-                                               scores from the configuration as it was.
+``ring_rst_n`` low with crossings in flight    Records are written, with every slot captured
+                                               after ``cfg_ready`` falls taken as empty and
+                                               no flag. Their objects are not sent, and no
+                                               crossing is accepted while ``cfg_ready`` is
+                                               low. A shift with the core running is not
+                                               allowed (Minicoy-TTAG Integration Notes,
+                                               section 5).
 ``ro_ready`` low                               The beat is held. Queued requests wait and
                                                are evaluated when they issue.
 =============================================  =============================================

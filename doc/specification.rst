@@ -357,16 +357,20 @@ An L1A request for crossing ID y is served as follows when it issues
    a = a - ORBIT if a >= ORBIT
 
 The request is available when a record has been written since ``rst_n``,
-a < 512, a <= v, and the address of position v - a has been written since
-``rst_n``. Each of the 512 addresses has a written flag for this, cleared by
-``rst_n`` and set by every record write. An available request reads position
-v - a, and the record is returned when its tag equals (v - a) modulo 2^24 and
-its object's ``bcid`` equals y. Every other request is answered with a
-flagged record and all data bits zero. An unavailable request reads no macro.
+a < 512, and the written flag of the address of position (v - a) modulo 2^24
+is set. An available request reads that position, and the record is returned
+when its tag equals (v - a) modulo 2^24 and its object's ``bcid`` equals y.
+Every other request is answered with a flagged record and all data bits
+zero. An unavailable request reads no macro.
 
-A position skipped by an ID step keeps the record of an earlier lap, whose
-tag differs, so it is answered as a mismatch. An address not written since
-``rst_n`` is unavailable, so no record written before the reset is returned.
+Each of the 512 addresses has a written flag. ``rst_n`` clears every flag. A
+record write at position v, with u the newest record's position, sets the
+flag of its own address and clears those of positions u + 1 to v - 1, which
+the step passes over. When (v - u - 1) modulo 2^24 is 511 or more, every
+other flag is cleared. A set flag therefore always marks a record of the last
+512 positions. A skipped position, an address not written since ``rst_n``
+and a record older than 512 positions are all unavailable, so no record from
+before the reset or from outside the last 512 positions is returned.
 
 9.4 Stream
 ----------
@@ -447,6 +451,14 @@ The flag is synchronized into the core clock domain by two flops and becomes
 ``cfg_ready``. The core reads the configuration as static data: it is loaded
 only while ``cfg_ready`` is low and the core is idle.
 
+The flag is set at the ``ring_clk`` edge of the completing shift, and cleared
+at the edge of any other shift or at the edge after the one that samples
+``ring_rst_n`` low. ``cfg_ready`` follows at the second or third core edge
+after that ``ring_clk`` edge. A first beat sampled at edge K is accepted only
+when ``cfg_ready`` is high after edge K. The object sampled at edge K is sent
+only when ``cfg_ready`` is high after edge K - 2. A tile treats slot c as
+empty when ``cfg_ready`` is low after edge T + c - 1.
+
 11. Clocks, Resets and Modes
 ============================
 
@@ -481,7 +493,9 @@ the tiles have cleared. For ``rst_n`` sampled low at edge R:
   crossing in flight is discarded with no object and no record;
 - the record positions restart at 0 and every address's written flag
   clears, so no record written before the reset is returned (a record whose
-  write edge is R + 1 was committed at edge R and is still written);
+  write edge is R + 1 was committed at edge R and is still written to the
+  macros, but its written flag clears with the others, so it is never
+  returned);
 - beats sampled while the logic is in reset are ignored without a flag, and
   the 28-cycle spacing rule starts afresh;
 - the ring contents, ``ORBIT`` and the ring-done flag are unchanged.
@@ -492,10 +506,12 @@ accepted only when ``rst_n`` was sampled high at edges K - 3 to K. So after
 accepted is the one sampled at edge R + 4.
 
 ``ring_rst_n`` resets the ring control and the ring-done flag. A load in
-progress stops, and the contents keep the bits shifted so far. The core sees
-``cfg_ready`` fall two or three core cycles later. Crossings in flight are
-completed and their records are written, but no trigger object is sent while
-``cfg_ready`` is low, and no new crossing is accepted.
+progress stops, and the contents keep the bits shifted so far. The flag
+clears at the ``ring_clk`` edge after the one that samples ``ring_rst_n``
+low, and the core sees ``cfg_ready`` fall two or three core cycles after that
+edge. Crossings in flight are completed and their records are written, with
+every slot captured after ``cfg_ready`` falls taken as empty, but no trigger
+object is sent while ``cfg_ready`` is low, and no new crossing is accepted.
 
 11.3 Modes
 ----------

@@ -61,8 +61,8 @@ samples and request issues with their status.
 2. Runs
 =======
 
-The runs are listed below. All ten together take about 3 s of wall time
-with Verilator.
+The runs are listed below. All eleven together take between 4 and 9 s of
+processor time with Verilator, most of it in the wrap run's 345,000 cycles.
 
 =============  ==========  ===========================================================
 Run            Case        Coverage
@@ -101,9 +101,10 @@ rst_core       reset       One-cycle and five-cycle ``rst_n`` in mid-traffic wit
                            R + 3 and R + 4, L1A for unwritten and pre-reset IDs.
                            Then positions 1 to 5 written, ``rst_n``, a stray beat at
                            R + 3, and IDs 18, 20, 23 and 538, so that skipped
-                           positions meet old records with the expected tag and ID
-                           (``st_unavail``) or addresses written one lap earlier
-                           (``st_mismatch``). Then a one-cycle ``rst_n`` at each of
+                           positions meet old records with the expected tag and ID,
+                           or addresses written one lap earlier that the step of ID
+                           538 passed over (all ``st_unavail``). Then a one-cycle
+                           ``rst_n`` at each of
                            the 28 offsets from a crossing's object, with records
                            streaming and a first beat and L1A sampled at R + 1 to
                            R + 3. Last, positions 0 and 511 written after a reset and
@@ -116,6 +117,14 @@ ring_busy      reset       Ring reset with a crossing in flight (record, no obje
                            first beats with beats 1 and 2 while ``cfg_ready`` is low
                            and no ``err_drop`` after them, reload with the core running
                            at both ends, requests for the discarded IDs
+wrap           wrap,       With ``ORBIT`` 4095, ID 208 played 4097 times one
+               skipped     ``ORBIT`` step apart, then IDs 207, 208, 209 and on, so
+                           that positions wrap from 2^24 - 1 to 0, with 22 requests
+                           reaching back across the wrap (ages 1 to 12), all returned.
+                           Then, after a ring reload to ``ORBIT`` 2048 and ``rst_n``,
+                           IDs 0 to 9 and ID 9 played 8192 times, so that positions 0
+                           to 8 are skipped 2^24 positions later, and requests for
+                           IDs 8, 7, 5 and 0, all ``st_unavail`` with no data
 =============  ==========  ===========================================================
 
 3. Figures
@@ -153,8 +162,6 @@ change the outcome, unless the rule is listed here.
 ==========================================  ==================================================
 Case                                        Rule used
 ==========================================  ==================================================
-Record due at R + 1                         Not placed by any run, because the specification
-                                            does not say whether that record is written.
 ``err_drop`` pending at a reset             Cleared. No run places a discard between the last
                                             accepted crossing before a reset and the reset.
 Stray beat near a reset                     Counted only when ``rst_n`` was sampled high at
@@ -198,6 +205,7 @@ Tile 4 triplet mass sum loses bit 6 of ``m2_ij``     ties
 Tile 7 best four inverted for unequal scores         ties
 Tile 0 ``m2_ik`` product loses its carry into bit 6  sparse
 Step more than ``ORBIT`` ahead not reduced           orbit
+Readout with the a <= v clause and no flag clearing  readout, orbit, rst_core, wrap
 Step of ``ORBIT`` + 1 not reduced                    orbit
 ===================================================  ===================================
 
@@ -261,7 +269,7 @@ tile    96,      key tie-break of ``best4`` stuck    a tile inserts its triplets
 -----------
 
 The sign-off command's ``coverage`` check counts the RTL lines and branches
-that the ten runs reach together. The figures of the current testbench are
+that the runs reach together. The figures of the current testbench are
 listed below.
 
 =====  ====================  ====================  ==========================================

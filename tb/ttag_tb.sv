@@ -19,6 +19,8 @@ module ttag_tb;
   localparam real   RING_HALF_NS = 10.0;
   localparam real   RING_PHASE   = 7.35;
   localparam real   WATCHDOG_NS  = 3.0e6;
+  localparam int    WRAP_REPEATS = 4097;
+  localparam int    SKIP_REPEATS = 8192;
 
   // =========================================================================
   // Ports and design
@@ -174,6 +176,10 @@ module ttag_tb;
   int           old_age_before_wrap = 0;
   int           old_age_after_wrap = 0;
   int           far_steps = 0;
+  logic [383:0] seen_word = '0;
+  bit           seen_clean = 1'b0;
+  int           seen_valid = 0;
+  int           seen_unavail = 0;
   int           accepted_edge [int];
   bit           verbose;
   real          ring_phase_time = -1.0;
@@ -225,9 +231,12 @@ module ttag_tb;
   // Reporting
   // =========================================================================
 
-  function automatic void fail(string text);
+  int report_base = 0;
+
+  // Counted outcomes pass shown, so they print after a flood of beat errors
+  function automatic void fail(string text, bit shown = 1'b0);
     errors++;
-    if (errors <= MAX_REPORTS)
+    if (errors - report_base <= MAX_REPORTS || shown)
       $display("ERROR %0.3f ns edge %0d: %s", $realtime, edge_count, text);
   endfunction
 
@@ -331,9 +340,20 @@ module ttag_tb;
   function automatic void write_record(crossing_t crossing);
     int id = int'(crossing.object[63:52]);
     int position;
+    int passed;
     if (!has_record) position = 0;
     else position = (newest_position + wrap_orbit(id - newest_id - 1) + 1) & TAG_MASK;
     if (has_record && id - newest_id - 1 >= orbit) far_steps++;
+
+    // Flags of the positions passed over
+    if (has_record) begin
+      passed = (position - newest_position - 1) & TAG_MASK;
+      if (passed >= POSITIONS - 1)
+        for (int i = 0; i < POSITIONS; i++) address_written[i] = 1'b0;
+      else
+        for (int k = 1; k <= passed; k++) address_written[(newest_position + k) % POSITIONS] = 1'b0;
+    end
+
     memory[position % POSITIONS]          = '{1'b1, position, {crossing.object, crossing.jets}};
     address_written[position % POSITIONS] = 1'b1;
     if (verbose) $display("edge %0d: record ID %0d written at position %0d", edge_count, id, position);
@@ -361,8 +381,8 @@ module ttag_tb;
     age      = -1;
     if (has_record) begin
       age = wrap_orbit(newest_id - id);
-      position = newest_position - age;
-      if (age < POSITIONS && age <= newest_position && address_written[position % POSITIONS]) begin
+      position = (newest_position - age) & TAG_MASK;
+      if (age < POSITIONS && address_written[position % POSITIONS]) begin
         unavail  = 1'b0;
         entry    = memory[position % POSITIONS];
         if (entry.written && entry.tag == position && int'(entry.body[351:340]) == id) body = entry.body;
@@ -435,12 +455,16 @@ module ttag_tb;
       // Readout stream
       if (stream_active && n >= stream_issue + 3) begin
         if (ro_valid !== 1'b1) begin
+          seen_clean = 1'b0;
           fail($sformatf("ro_valid %b, expected beat %0d of request %0d issued at edge %0d",
                          ro_valid, stream_beat, int'(stream_word[375:364]), stream_issue));
         end else begin
-          if (ro_data !== stream_word[64*stream_beat +: 64])
+          seen_word[64*stream_beat +: 64] = ro_data;
+          if (ro_data !== stream_word[64*stream_beat +: 64]) begin
+            seen_clean = 1'b0;
             fail($sformatf("ro_data beat %0d of request %0d: %h, expected %h", stream_beat,
                            int'(stream_word[375:364]), ro_data, stream_word[64*stream_beat +: 64]));
+          end
           if (ro_last !== (stream_beat == 5))
             fail($sformatf("ro_last %b on beat %0d", ro_last, stream_beat));
         end
@@ -529,6 +553,8 @@ module ttag_tb;
       if (stream_beat == 5) begin
         stream_active = 1'b0;
         records_streamed++;
+        if (seen_clean && seen_word[383:382] === 2'b00) seen_valid++;
+        if (seen_clean && seen_word[383] === 1'b1 && seen_word[351:0] === '0) seen_unavail++;
         if (stream_word[383]) count_unavail++;
         else if (stream_word[382]) count_mismatch++;
         else count_valid++;
@@ -553,6 +579,8 @@ module ttag_tb;
       stream_active   = 1'b1;
       stream_issue    = n;
       stream_beat     = 0;
+      seen_word       = '0;
+      seen_clean      = 1'b1;
     end
     if (verbose && l1a_valid === 1'b1) $display("edge %0d: L1A ID %0d %s", n, int'(l1a_bcid), port_open ? "sampled" : "ignored");
     if (verbose && rst_n !== 1'b1) $display("edge %0d: rst_n low", n);
@@ -929,6 +957,107 @@ module ttag_tb;
     if (far_steps != 3) fail($sformatf("%0d records placed more than ORBIT ahead, expected 3", far_steps));
   endtask
 
+  // =========================================================================
+  // Position wrap and skipped positions
+  // =========================================================================
+
+  // Line 0 is played WRAP_REPEATS times, one ORBIT step apart, up to
+  // position 4095 x 4096. Lines 1 and 2 then take positions 2^24 - 2 and
+  // 2^24 - 1, and the count wraps to 0 at line 3.
+  task automatic run_wrap();
+    int t;
+    int planned;
+    int returned;
+    int expected;
+    start_up("wrap");
+
+    t = now() + 10;
+    for (int k = 0; k < WRAP_REPEATS; k++) begin
+      plan_crossing(t, 0, line_id(0), crossing_line[0][323:320], 1'b1);
+      t += SPACING;
+    end
+    for (int i = 1; i < line_count; i++) begin
+      line_edge[i] = t;
+      plan_crossing(t, i, line_id(i), crossing_line[i][323:320], 1'b1);
+      t += SPACING;
+    end
+
+    // Lines 1 and 2 from every record after the wrap, ages 1 to 12
+    planned = 0;
+    for (int i = 3; i < line_count; i++) begin
+      int w = line_edge[i] + LATENCY;
+      plan_request(w + 4, line_id(1));
+      plan_request(w + 14, line_id(2));
+      planned += 2;
+    end
+    returned = seen_valid;
+    expected = count_valid;
+
+    wait_edge(line_edge[1] + LATENCY + 1);
+    if (newest_position != TAG_MASK - 1)
+      fail($sformatf("bench plan: line 1 written at position %0d, expected %0d", newest_position, TAG_MASK - 1));
+    wait_edge(line_edge[3] + LATENCY + 1);
+    if (newest_position != 0)
+      fail($sformatf("bench plan: line 3 written at position %0d, expected 0", newest_position));
+    wait_idle(t + LATENCY);
+
+    $display("wrap: %0d of %0d requests across the position wrap returned their records",
+             seen_valid - returned, planned);
+    if (count_valid - expected != planned)
+      fail($sformatf("bench plan: %0d of %0d requests across the wrap expected with data",
+                     count_valid - expected, planned));
+    if (seen_valid - returned != planned)
+      fail($sformatf("%0d of %0d requests across the position wrap returned their records",
+                     seen_valid - returned, planned), 1'b1);
+  endtask
+
+  // Lines 0 to 9 take positions 0 to 9, and line 10 repeats ID 9
+  // SKIP_REPEATS times, each a step of ORBIT, up to position 2^24 + 9. The
+  // records of positions 0 to 8 keep tags and IDs equal to those asked for.
+  task automatic run_skipped();
+    int e;
+    int t;
+    int w;
+    int last;
+    int refused;
+    int expected;
+    int ages [4] = '{1, 2, 4, 9};
+
+    // Error lines restart here, so those of this input print after the last
+    report_base = errors;
+    reload("skipped");
+    e = now() + 10;
+    plan_rst_low[e] = 1'b1;
+
+    t = e + 10;
+    last = line_count - 1;
+    for (int i = 0; i < last; i++) begin
+      plan_crossing(t, i, line_id(i), crossing_line[i][323:320], 1'b1);
+      t += SPACING;
+    end
+    for (int k = 0; k < SKIP_REPEATS; k++) begin
+      plan_crossing(t, last, line_id(last), crossing_line[last][323:320], 1'b1);
+      t += SPACING;
+    end
+
+    w = t - SPACING + LATENCY;
+    foreach (ages[k]) plan_request(w + 4 + 12 * k, wrap_orbit(line_id(last) - ages[k]));
+    refused  = seen_unavail;
+    expected = count_unavail;
+    wait_idle(w + 60);
+
+    if (newest_position != last - 1)
+      fail($sformatf("bench plan: newest record at position %0d, expected %0d", newest_position, last - 1));
+    $display("skipped: %0d of %0d requests for skipped positions answered unavailable with no data",
+             seen_unavail - refused, $size(ages));
+    if (count_unavail - expected != $size(ages))
+      fail($sformatf("bench plan: %0d of %0d requests for skipped positions expected unavailable",
+                     count_unavail - expected, $size(ages)));
+    if (seen_unavail - refused != $size(ages))
+      fail($sformatf("%0d of %0d requests for skipped positions answered unavailable with no data",
+                     seen_unavail - refused, $size(ages)), 1'b1);
+  endtask
+
   task automatic run_collide();
     int e;
     int r;
@@ -1045,7 +1174,8 @@ module ttag_tb;
     end
 
     // ID 538 steps to position 520, one lap past 8. Positions 512 and 514
-    // then fall on addresses written since the reset at positions 0 and 2.
+    // fall on addresses written since the reset at positions 0 and 2, but the
+    // step passes over 514 positions and clears every flag but that of 520.
     plan_crossing(r + 172, 0, 538, 4'b0111, 1'b0);
     begin
       int wanted [8] = '{530, 531, 532, 533, 537, 538, 23, 520};
@@ -1055,8 +1185,8 @@ module ttag_tb;
     mismatch = count_mismatch;
     valid    = count_valid;
     wait_idle(r + 172 + LATENCY + 110);
-    if (count_unavail - unavail != 8 || count_mismatch - mismatch != 2 || count_valid - valid != 2)
-      fail($sformatf("after the second reset: %0d unavailable, %0d mismatched, %0d valid, expected 8, 2, 2",
+    if (count_unavail - unavail != 10 || count_mismatch - mismatch != 0 || count_valid - valid != 2)
+      fail($sformatf("after the second reset: %0d unavailable, %0d mismatched, %0d valid, expected 10, 0, 2",
                      count_unavail - unavail, count_mismatch - mismatch, count_valid - valid));
 
     // One-cycle reset at every offset from a crossing's object, with records
@@ -1237,6 +1367,10 @@ module ttag_tb;
       "rst_core": run_rst_core();
       "rst_ring": run_rst_ring();
       "ring_busy": run_ring_busy();
+      "wrap": begin
+        run_wrap();
+        run_skipped();
+      end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

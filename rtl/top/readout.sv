@@ -104,7 +104,6 @@ module readout (
 
   logic [8:0]  newest_base;
   logic [8:0]  commit_base;
-  logic        newest_high;
 
   always_ff @(posedge record_clk) begin
     record_object <= object;
@@ -112,7 +111,22 @@ module readout (
     newest_bcid   <= head_bcid;
     newest_pos    <= next_pos;
     newest_base   <= next_pos[8:0] - head_bcid[8:0];
-    newest_high   <= |next_pos[POS_BITS-1:9];
+  end
+
+  // Positions passed over by the step, free-running like next_pos. A step
+  // of 512 or more, or one that wraps back modulo 2^24, passes over every
+  // address.
+  logic [POS_BITS-1:0] pass_count;
+  logic [8:0]          pass_first;
+  logic [8:0]          pass_end;
+  logic                pass_all;
+
+  assign pass_count = next_pos - newest_pos - POS_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    pass_first <= newest_pos[8:0] + 9'd1;
+    pass_end   <= next_pos[8:0];
+    pass_all   <= pass_count >= POS_BITS'(511);
   end
 
   // Base of the record about to be written, free-running
@@ -232,6 +246,9 @@ module readout (
     .rst_n        (rst_n),
     .set          (object_load),
     .set_addr     (next_pos[8:0]),
+    .pass_first   (pass_first),
+    .pass_end     (pass_end),
+    .pass_all     (pass_all),
     .read_addr    (lookup_addr),
     .read_written (address_written)
   );
@@ -239,7 +256,7 @@ module readout (
   // Address of v - a is (v - a) mod 512, so the borrow follows from a compare
   assign borrow    = lookup_addr > newest_pos[8:0];
   assign read_pos  = {newest_pos[POS_BITS-1:9] - 15'($signed(age[12:9])) - 15'(borrow), lookup_addr};
-  assign available = written_any & (age < 13'sd512) & (age[12] | newest_high | ~borrow) & address_written;
+  assign available = written_any & (age < 13'sd512) & address_written;
 
   logic                busy;
   logic                issued;
