@@ -969,13 +969,18 @@ module ttag_tb;
     int planned;
     int returned;
     int expected;
+    int fresh;
     start_up("wrap");
 
+    // Each repeat moves the address down by one, so the age-0 requests of
+    // the first 512 repeats read a fresh record at every address
     t = now() + 10;
     for (int k = 0; k < WRAP_REPEATS; k++) begin
       plan_crossing(t, 0, line_id(0), crossing_line[0][323:320], 1'b1);
+      if (k < POSITIONS) plan_request(t + LATENCY + 4, line_id(0));
       t += SPACING;
     end
+    fresh = seen_valid;
     for (int i = 1; i < line_count; i++) begin
       line_edge[i] = t;
       plan_crossing(t, i, line_id(i), crossing_line[i][323:320], 1'b1);
@@ -990,6 +995,12 @@ module ttag_tb;
       plan_request(w + 14, line_id(2));
       planned += 2;
     end
+
+    wait_edge(line_edge[1] - SPACING + LATENCY + 40);
+    $display("wrap: %0d of %0d age-0 requests returned their records, one at each address",
+             seen_valid - fresh, POSITIONS);
+    if (seen_valid - fresh != POSITIONS)
+      fail($sformatf("%0d of %0d age-0 requests returned their records", seen_valid - fresh, POSITIONS), 1'b1);
     returned = seen_valid;
     expected = count_valid;
 
