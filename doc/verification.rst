@@ -225,7 +225,11 @@ control set, and its tile check 29 of 30 and 17 of 20. The ``carry`` case
 catches the tile's survivor 28 in ``sparse``, and a run of the tile's
 ``lock``, ``design``, ``bench`` and ``mutants`` checks on that testbench
 caught 30 of 30 and 17 of 20, while the top's caught the same 26 and 18
-(``runs/ttag_mutants_carry.txt``). The survivors left are listed below.
+(``runs/ttag_mutants_carry.txt``). With the readout's flag clearing and the
+wrap run, the top's check again caught 26 of 30 and 18 of 20, with the same
+survivors (``runs/ttag_top_function_wrap.txt``). The new expressions renumber
+the draw, so the reset survivor is now number 23. The survivors left are
+listed below.
 
 Each was simulated with every output traced at every core edge, valid or
 not, in all ten runs and in an extra reset stimulus, and none changed an
@@ -238,7 +242,7 @@ Level   No.      Mutant                              Why no test of the specific
 top     0        bit 2114 of ``KEYS`` inverted in    that entry (176) belongs to no triplet that
                  ``u_tile6``                         tile 6 is given, since tile t only receives
                                                      indices ``{slot, t}``
-top     22       ``rst_sample & rst_delay1`` stuck   releases the top's reset at R + 2 and R + 3
+top     23       ``rst_sample & rst_delay1`` stuck   releases the top's reset at R + 2 and R + 3
                  at 1 in ``reset_ctrl``              after a reset of one or two cycles, and the
                                                      top is reset again at R + 4; resets of one
                                                      and two cycles at all 28 offsets from a
@@ -275,8 +279,8 @@ listed below.
 =====  ====================  ====================  ==========================================
 Level  Lines                 Branches              Run
 =====  ====================  ====================  ==========================================
-top    599 of 599 (100%)     193 of 193 (100%)     the coverage run on the carry and
-                                                   far_ahead cases
+top    605 of 605 (100%)     196 of 196 (100%)     the function checks with the wrap run
+                                                   (``runs/ttag_top_function_wrap.txt``)
 tile   202 of 202 (100%)     47 of 47 (100%)       the tile's coverage run on the same
                                                    testbench
 =====  ====================  ====================  ==========================================
@@ -286,7 +290,7 @@ Before the far_ahead case the top read 597 of 599 lines (99.67%) and 192 of
 the carry case. The two lines missed were the readout's step that subtracts
 ``ORBIT`` (``readout.sv``, lines 83 and 84). The coverage runs from
 before and after the case are kept in ``runs/ttag_top_coverage_far_ahead.txt``,
-with a run of the top's ``mutants`` check on the current testbench. It caught
+with a run of the top's ``mutants`` check on that testbench. It caught
 the same 26 of 30 and 18 of 20 as before, and its survivors are those of
 section 6.
 
