@@ -76,6 +76,10 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 53     top, release run 1.0.2            clock tree       +11.9      0            +8.3       -         -      -            -
 54     top, release run 1.0.2            global route     +10.0      0            +13.8      0         -      -            -
 55     top, release run 1.0.2            GDS              +6.6       0            +5.4       0         0      71,371       57,936
+56     tile, readout mend                GDS              +103.4     0            +16.3      0         0      4,282        32,658
+57     top, readout mend                 clock tree       +11.0      0            +8.9       -         -      -            -
+58     top, readout mend                 global route     +10.2      0            +15.0      0         -      -            -
+59     top, readout mend                 GDS              +5.0       0            +3.3       0         0      72,012       61,395
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
 Runs 1 to 7, 38, 42, 48 and 52 are the tile's, and 8 to 37, 39 to 41, 43
@@ -229,6 +233,16 @@ Record                                  Contents
 ``top_run_fourteenth.rst``              runs 52 to 55: the mirroring pass in a
                                         fixed order, three equal builds of the
                                         tree stage, release run 1.0.2
+``top_run_fifteenth.rst``               runs 56 to 59: the readout mend, the top
+                                        laid out again, the clock spread miss
+``make_signoff_run59.txt``              verdict lines, stage times, peak memory,
+                                        router iterations and workload figures of
+                                        runs 56 to 59 up to their stop
+``ttag_top_signoff_run59.txt``          the top's sign-off verdict lines (run 59)
+``ttag_top_flat_timing_run59.txt``      its flat timing, both corners
+``ttag_top_function_wrap.txt``          function checks with the wrap run
+``ttag_top_bench_before_mend.txt``      the wrap run on the readout before the
+                                        mend
 ``ttag_top_mirror_probe.txt``           the tool's mirroring pass and the
                                         project's on one placement under five
                                         allocator settings, three times

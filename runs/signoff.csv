@@ -22,16 +22,16 @@ ttag_top,bench_latency_cycles,62
 ttag_top,bench_traffic_end_ns,243956
 ttag_top,bench_traffic_start_ns,242267
 ttag_top,bench_triplets_per_crossing,220
-ttag_top,cell_area_um2,8073.14
+ttag_top,cell_area_um2,8415.37
 ttag_top,core_area_um2,104163
 ttag_top,die_area_um2,106276
 ttag_top,excepted_endpoints,330
 ttag_top,exceptions,4
-ttag_top,hold_slack_ns,0.005425
+ttag_top,hold_slack_ns,0.003344
 ttag_top,max_delays_ns,0.891
 ttag_top,period_ns,0.891
-ttag_top,power_mw,167.893
-ttag_top,setup_slack_ns,0.00664
-ttag_top,synth_cells,49073
-ttag_top,timed_endpoints,59432
-ttag_top,wire_length_um,672642
+ttag_top,power_mw,168.251
+ttag_top,setup_slack_ns,0.005022
+ttag_top,synth_cells,50118
+ttag_top,timed_endpoints,59558
+ttag_top,wire_length_um,702542

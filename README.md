@@ -9,41 +9,45 @@ for readout in six SRAM macros. It is one tile (`ttag_tile`) hardened once
 and placed eight times, and a top (`ttag_top`) with the aligner, crossbar,
 merge, selector, readout and register ring.
 
-<img src="runs/ttag_top_route.png" width="600" alt="Routed top: eight tiles, six SRAMs and the clock trunk and H-tree on M6 (red) and M7 (orange), run 55">
+<img src="runs/ttag_top_route.png" width="600" alt="Routed top: eight tiles, six SRAMs and the clock trunk and H-tree on M6 (red) and M7 (orange), run 59">
 
 ## Targets and Results
 
-The table gives the specification's targets against the figures of the
-release run: one `make signoff SIGNOFF_ARGS=--record` from a clean clone
-of `1c613b6` into an empty build folder, in which run 42 is the tile and
-runs 43 to 45 the top (record: Both Levels, Release Run). Slack is at SS
+The table gives the specification's targets against the figures of runs
+56 to 59: one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+`7142cb6` into an empty build folder, in which run 56 is the tile and runs
+57 to 59 the top. The clone was moved to `9b85398`, which changes only the
+testbench, before its first sign-off step. The run stopped when the clock
+spread check failed, and its remaining steps were made by hand on the same
+build (record: Readout Position Wrap, Top Laid Out Again). Slack is at SS
 (0.63 V, 100 C) with 5% derates and 27 ps of setup uncertainty, and hold
 at FF.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, tile | 891 ps | setup +103.4 ps, hold +16.3 ps, routed and extracted | run 42, `1c613b6` |
-| Clock, top | 891 ps | setup +5.814 ps, hold +6.028 ps, every endpoint in func, ring and shift | run 45, `1c613b6` |
-| `scan_en` at the 100 MHz test clock | 10 ns | setup +5,055.5 ps at SS, hold +44.2 ps at FF, flat through the tiles | run 45, `make flat-timing`, `1c613b6` |
-| Flat timing through the eight tiles | 891 ps | setup +5.8 ps, hold +6.0 ps in every mode | run 45, `make flat-timing`, `1c613b6` |
-| Throughput, RTL | 28 cycles per crossing | 28 (`cycles_per_crossing`) | run 45's sign-off `bench`, `test=workload`, `1c613b6` |
-| Triplets scored, RTL | 220 per crossing | 220 (`triplets_per_crossing`) | run 45's sign-off `bench`, `test=workload`, `1c613b6` |
-| Latency, RTL | at most 64 cycles, constant | 62 in every crossing (`latency_cycles` 62, `max_latency_cycles` 62) | run 45's sign-off `bench`, `test=workload`, `1c613b6` |
-| Latency, netlist | at most 64 cycles, constant | 62 in every crossing (`latency_cycles` 62, `max_latency_cycles` 62, `cycles_per_crossing` 28, `triplets_per_crossing` 220) in all four workload runs | run 45's sign-off `gatesim` on the final top netlist, `1c613b6` |
-| Size | about 210,000 cells as placed; planned 276,400 | 276,524 as placed (8 x 28,087 + 51,828) | release run's placement (equal to run 41's), `1c613b6` |
-| Die | tile 6,860 um2, top 106,280 um2 | tile 6,858.9 um2; top 552.2 x 192.46 um (106,276 um2); `goals` passed | runs 42 and 45, `1c613b6` |
-| Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | release run's floorplan check, `1c613b6` |
-| SLVT share | at most 35% per partition | tile 14.9% of 32,658 cells; top 23.1% of 58,027 cells | `scripts/vt_share.py`, runs 42 and 45 |
-| Clock insertion | at most 590 ps | tiles' registers at most 559.8 ps, top's at most 557.4 ps | run 45, `make top-latency` |
-| Clock skew | at most 100 ps through the hierarchy | 76.6 ps at SS, 51.1 ps at TT, 40.3 ps at FF | run 45, `make top-latency` |
-| Static IR drop | tile 1%, top 2% | tile 0.22% (1.55 mV); top 1.41% (9.9 mV) | runs 42 and 45 |
-| Power | none | top 167.9 mW; tile 15.34 mW | runs 45 and 42 |
-| Routing | no overflow, no DRC | no overflow, 0 router violations, `drc`, `lvs` and `routing` passed at both levels | runs 42 and 45 |
-| Coverage | 90% lines and branches | tile 100% and 100%; top 99.67% and 99.48%, and 100% and 100% with the `far_ahead` case | runs 42 and 45, sign-off `coverage`; the coverage run on the carry and far_ahead cases, `cd9dafc` |
-| Mutants | 85% of 30, 70% of 20 in control | tile 29 of 30, 17 of 20; top 26 of 30, 18 of 20 | runs 42 and 45, sign-off `mutants` |
-| Scan shift | every chain | tile 2 chains (2,412 and 1,513 flops); top 18 chains (7,740 and 28 of its own, then each tile's), 0 mismatches | `check-scan-top`, runs 42 and 45 |
-| Four-state reset | no unknown control output | none unknown on RTL and the routed tile netlist | `scripts/reset_xcheck.py`, run 42 |
-| Sign-off | SIGNOFF PASS | tile 27 passed; top 29 passed | runs 42 and 45 |
+| Clock, tile | 891 ps | setup +103.4 ps, hold +16.3 ps, routed and extracted | run 56, `9b85398` |
+| Clock, top | 891 ps | setup +5.022 ps, hold +3.344 ps, every endpoint in func, ring and shift | run 59, `9b85398` |
+| `scan_en` at the 100 MHz test clock | 10 ns | setup +5,208.4 ps at SS, hold +82.1 ps at FF, flat through the tiles | run 59, `make flat-timing` |
+| Flat timing through the eight tiles | 891 ps | setup +5.0 ps at SS, hold +3.3 ps at FF in every mode | run 59, `make flat-timing` |
+| Throughput, RTL | 28 cycles per crossing | 28 (`cycles_per_crossing`) | run 59's sign-off `bench`, `test=workload` |
+| Triplets scored, RTL | 220 per crossing | 220 (`triplets_per_crossing`) | run 59's sign-off `bench`, `test=workload` |
+| Latency, RTL | at most 64 cycles, constant | 62 in every crossing (`latency_cycles` 62, `max_latency_cycles` 62) | run 59's sign-off `bench`, `test=workload` |
+| Latency, netlist | at most 64 cycles, constant | 62 in every crossing, with 28 cycles per crossing and 220 triplets, in all four workload runs | run 59's sign-off `gatesim` on the final top netlist |
+| Size | about 210,000 cells as placed; planned 276,400 | top 61,395 cells routed against 57,936 in release 1.0.2; tile 32,658 routed | run 59, `make check-units` |
+| Die | tile 6,860 um2, top 106,280 um2 | tile 6,858.9 um2; top 552.2 x 192.46 um (106,276 um2); `goals` passed | runs 56 and 59 |
+| Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | run 59's floorplan check |
+| SLVT share | at most 35% per partition | tile 14.9% of 32,658 cells; top 22.7% of 61,395 cells | `scripts/vt_share.py`, runs 56 and 59 |
+| Clock insertion | at most 590 ps | tiles' registers at most 572.5 ps, top's at most 579.1 ps | run 59, `make top-latency` |
+| Clock skew | at most 100 ps through the hierarchy | **missed**: 106.0 ps at SS (top registers from 473.1 ps); 65.5 ps at TT, 46.5 ps at FF | run 59, `make top-latency`; pending row `top_latency` |
+| Static IR drop | tile 1%, top 2% | tile 0.22% (1.55 mV); top 1.42% (9.95 mV) | runs 56 and 59 |
+| Power | none | top 168.3 mW; tile 15.34 mW | runs 59 and 56 |
+| Routing | no overflow, no DRC | no overflow, 0 router violations, `drc`, `lvs` and `routing` passed at both levels | runs 56 and 59 |
+| Coverage | 90% lines and branches | tile 100% and 100%; top 100% (605 of 605 lines) and 100% (196 of 196 branches) | runs 56 and 59, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 17 of 20; top 26 of 30, 18 of 20 | runs 56 and 59, sign-off `mutants` |
+| Scan shift | every chain | tile 2 chains (2,412 and 1,513 flops); top 18 chains (7,758 and 28 of its own, then each tile's), 0 mismatches | `check-scan-top`, run 59 |
+| Four-state reset | no unknown control output | none unknown on RTL and the routed tile netlist | `scripts/reset_xcheck.py`, run 59 |
+| Sign-off command | SIGNOFF PASS | tile 27 passed; top 29 passed, `record` not applicable because the run wrote the figures | runs 56 and 59 |
+| Signed off | SIGNOFF PASS and every project check | **not yet**: the clock spread at SS misses by 6.0 ps | run 59 |
 
 The plan estimated about 210,000 placed cells. At eight trees, the
 lowest accepted count, the planned size is the measured one: 28,100 cells
@@ -51,13 +55,55 @@ per tile and 51,700 for the top, 276,400 as placed. The estimate counted
 neither the inverter behind every scan flop (the kit's scan flop has only
 an inverted output) nor the registers that the 891 ps period needs in the
 merge tree and the readout. No logic was added or removed to move the
-count (`doc/plan.rst`, section 1.1).
+count (`doc/plan.rst`, section 1.1). The readout's flag clearing since then
+added about 1,000 cells to the top's synthesis (50,118 against 49,073) and
+3,459 to the routed top.
 
 Power is taken over the workload run's crossings and readout, and each
 tile counts at its own run's figure. The `drc` check runs the deck on 224
-of the top's 1,120 windows, and the 377,956 markers in rules that stock
+of the top's 1,120 windows, and the 378,070 markers in rules that stock
 blocks break too are not judged by the command. The run records are in
 `runs/README.rst`, and the sign-off history in `runs/status_history.rst`.
+
+## Readout Mend (Runs 56 to 59)
+
+Commit `7142cb6` mends the readout at two faults. A request that reached
+back across the wrap of the 24-bit position count was refused for up to
+511 positions after every wrap, and a request for a skipped position could
+return a record written 2^24 positions earlier, as data and with no flag.
+The availability test no longer holds the clause a <= v, and each record
+write clears the written flags of the positions that its step passes over,
+so a skipped position is now always unavailable (specification, sections
+9.3 and 9.4; interface, section 4). The `wrap` run plays both inputs and
+fails on the RTL before the mend (`runs/ttag_top_bench_before_mend.txt`).
+
+The top was laid out again in one `make signoff SIGNOFF_ARGS=--record`
+from a clean clone (`runs/make_signoff_run59.txt`). The tile is built as
+before. The top reached 0 router violations in the 5th iteration after
+4,452 s, took 16 ECO swaps and signs off at +5.022 ps setup and +3.344 ps
+hold, 168.3 mW and 8,415 um2 of standard cells, which `runs/signoff.csv`
+now holds. Its verdicts were:
+
+    SIGNOFF PASS ttag_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ttag_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+`make top-latency` then failed: the clock spread through the hierarchy is
+106.0 ps at SS against the 100 ps target, because the top's registers
+arrive from 473.1 to 579.1 ps and the tiles' up to 572.5 ps. `make
+signoff` stopped there after 3 h 17 min. The remaining steps (the other
+project checks, the bad inputs, the hand-off, its checks and the database
+sums) were made by hand on the same build and passed, every bad input
+failing. The design is therefore not signed off, and the miss stands in
+`signoff/pending`. This layout needed no ECO script or metal change of its
+own, so none is kept for an earlier commit.
+
+The items below are open, besides those of release 1.0.
+
+| Item | Figure | Reason |
+|---|---|---|
+| Clock spread | 106.0 ps at SS against 100 ps | the top's tree, built again for the new placement, spreads 28 ps more than release 1.0.2's (77.8 ps); not yet rebalanced |
+| Top hold margin | +3.344 ps at FF (+3.3 ps flat) | passes; 2.1 ps less than release 1.0.2's layout |
+| Release run | none with `--release` on this RTL | the figures moved with the mend and had to be recorded first; the uninterrupted release run of 1.0.2's open item is still to be made |
 
 ## Release 1.0.2
 
@@ -187,24 +233,27 @@ The items below stay open in this release.
 
 ## Status
 
+The design is not signed off on its current RTL. Both levels read SIGNOFF
+PASS in run 59, but the project's clock spread check misses by 6.0 ps at
+SS (`signoff/pending`). Release 1.0 and its rebuilds 1.0.1 and 1.0.2 were
+signed off on the RTL before the readout mend, which has the two readout
+faults described above.
+
 Closed:
 
-- Both levels read SIGNOFF PASS in one `make signoff` from a clean
-  checkout (the release run), `goals` included, and every project check
-  passed on the routed databases.
 - `scan_en` is timed in the shift mode at the 100 MHz test clock at both
   levels, and the tile's views carry its arcs to the top.
 - Stages are reused by content, and every stage of both levels has given
   equal databases in two or more builds of the same inputs at the pinned
   thread counts. The top's tree stage does so since the mirroring pass
-  runs in a fixed order (release 1.0.2). The top's later stages were
-  built twice from release 1.0's tree database (runs 46 and 47), and only
-  once from release 1.0.2's.
-- The RTL is frozen at `0f07cb0`.
-- The top's coverage reaches 100% of lines and branches with the
-  `far_ahead` case, which the release run's testbench did not have.
+  runs in a fixed order (release 1.0.2). The top's stages from the new
+  RTL were built once (runs 57 to 59).
+- The RTL changed after its freeze at `0f07cb0` only for the readout mend
+  (`7142cb6`), and the top was laid out again from it.
+- The top's coverage is 100% of lines and branches.
 
-Open: the items of Release 1.0 above.
+Open: the clock spread, a release run with `--release`, and the items of
+release 1.0 above.
 
 ## Tools
 
