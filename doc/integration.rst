@@ -32,9 +32,17 @@ mirroring pass in a fixed order, so that the top's tree stage rebuilds the
 same (Top Mirroring Order, Release 1.0.2). Its tile equals run 42's, byte
 for byte, and its top differs from run 45's from the end of the tree stage
 on. The sections below give run 45's figures where they were measured on
-the top's routed layout. Release 1.0.2's own hand-off sums are in
+the top's routed layout.
+
+The current top (runs 56 to 59, commit ``9b85398``) carries the readout
+mend and was laid out again: SIGNOFF PASS at both levels, +5.022 ps of
+setup slack at SS and +3.344 ps of hold slack at FF, 61,395 routed cells.
+Its clock spread through the hierarchy is 106.0 ps at SS against the
+100 ps target, so it is not signed off and is not a release (Readout
+Position Wrap, Top Laid Out Again). Its hand-off sums are in
 ``runs/ttag_handoff_manifest.txt``, its stage databases in
-``runs/ttag_databases.txt`` and its sign-off figures in
+``runs/ttag_databases.txt``, its latency in
+``runs/ttag_top_clock_latency.txt`` and its sign-off figures in
 ``runs/signoff.csv`` and the README.
 
 The release run is the first to route the whole top with half of M2 kept
