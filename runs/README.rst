@@ -240,6 +240,8 @@ Record                                  Contents
                                         runs 56 to 59 up to their stop
 ``ttag_top_signoff_run59.txt``          the top's sign-off verdict lines (run 59)
 ``ttag_top_flat_timing_run59.txt``      its flat timing, both corners
+``ttag_top_latency_ends_run59.txt``     the top's clock pins at both ends of run
+                                        59's spread (``scripts/latency_ends.tcl``)
 ``ttag_top_function_wrap.txt``          function checks with the wrap run
 ``ttag_top_bench_before_mend.txt``      the wrap run on the readout before the
                                         mend

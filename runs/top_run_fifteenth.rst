@@ -138,11 +138,18 @@ by ``make top-image``.
 5. Not Done
 ===========
 
-The spread was not diagnosed beyond the report. Against release 1.0.2 the
-top's latest registers arrive 20.9 ps later and its earliest 7.7 ps
-earlier at SS, and the tiles' latest 13.9 ps later, with the tree built
-again for the new placement. A next run would find the registers at both
-ends, rebalance the top's tree from the tree stage, and judge it there
-before routing. The miss stands in ``signoff/pending`` as ``top_latency``,
-so the design is not signed off, and no release run was made on the new
-RTL.
+``scripts/latency_ends.tcl`` lists the top's clock pins at both ends of
+the spread at SS (``runs/ttag_top_latency_ends_run59.txt``). The six
+readout macros are the earliest, at 473.1 to 486.4 ps, and every other
+top register arrives at 498.8 ps or later. The latest are six
+synchronously reset valid flags at 578.4 to 579.1 ps (``input_valid``,
+``middle_valid`` and ``list_valid`` of merge columns 2 and 3, and
+``trig_out_valid``), 14 ps after the next register and 6.6 ps after the
+tiles' latest. Without the macros the spread would be 80.3 ps, and
+without those six flags 99.4 ps.
+
+The tree was not rebalanced in this session. A next run would bring the
+macros' clock pins and those six flags towards the median at the tree
+stage and judge the spread there before routing. The miss stands in
+``signoff/pending`` as ``top_latency``, so the design is not signed off,
+and no release run was made on the new RTL.

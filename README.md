@@ -101,7 +101,7 @@ The items below are open, besides those of release 1.0.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Clock spread | 106.0 ps at SS against 100 ps | the top's tree, built again for the new placement, spreads 28 ps more than release 1.0.2's (77.8 ps); not yet rebalanced |
+| Clock spread | 106.0 ps at SS against 100 ps | the six readout macros' clock pins arrive first (473.1 ps) and six valid flags of the merge and output last (579.1 ps) in the tree built again for the new placement; not yet rebalanced |
 | Top hold margin | +3.344 ps at FF (+3.3 ps flat) | passes; 2.1 ps less than release 1.0.2's layout |
 | Release run | none with `--release` on this RTL | the figures moved with the mend and had to be recorded first; the uninterrupted release run of 1.0.2's open item is still to be made |
 
