@@ -1,19 +1,19 @@
 # ===========================================================================
-# balance_leaves.tcl : early leaves of the register tree delayed
+# balance_leaves.tcl : early leaves and macro clock pins delayed
 # ===========================================================================
 
-# Sourced by the tree stage after the branches are split, and by the
-# global route stage. The tree builder balances its own model of the
-# wires; on the routed fourth run the top registers ranged from 441.5 to
-# 574.0 ps at SS, and the port registers lay up to 62.6 ps from their mean
-# against 44.55 ps (top back-end record, section 4.19). A leaf can only be
-# made later, so every leaf buffer whose registers arrive, on average, more
-# than leaf_tolerance before a target gets a buffer in front of its input.
-# The target is a high percentile of the leaves' arrivals before the first
-# round, so that one late leaf does not pull the whole tree after it. A leaf gets a chain of as many
-# buffers as its gap holds leaf_delay_step, at least one, and rounds repeat
-# until no leaf moves. Leaves that also clock a clock gate are left alone,
-# since a delay there moves the gate's whole tree.
+# Sourced by the tree stage after the branches are split. The tree builder
+# balances its own model of the wires; on the routed fourth run the top
+# registers ranged from 441.5 to 574.0 ps at SS, and the port registers lay
+# up to 62.6 ps from their mean against 44.55 ps (top back-end record,
+# section 4.19). A leaf can only be made later, so every leaf buffer whose
+# registers arrive, on average, more than leaf_tolerance before a target
+# gets a buffer in front of its input. The target is a high percentile of
+# the leaves' arrivals before the first round, so that one late leaf does
+# not pull the whole tree after it. A leaf gets a chain of as many buffers
+# as its gap holds leaf_delay_step, at least one, and rounds repeat until
+# no leaf moves. Leaves that also clock a clock gate are left alone, since
+# a delay there moves the gate's whole tree.
 
 source flow/top/latency.tcl
 
@@ -65,8 +65,12 @@ proc balance_leaves {corner tag estimate} {
     sta::worst_slack_cmd max
     set arrivals [leaf_arrivals $corner]
     set values [dict values $arrivals]
-    # The target is set once, since delayed leaves would raise it
-    if {$round == 0} { set target [percentile $values $leaf_percentile] }
+    # The target is set once, since delayed leaves would raise it, and kept
+    # for balance_rams
+    if {$round == 0} {
+      set target [percentile $values $leaf_percentile]
+      set ::leaf_target $target
+    }
     utl::info FLW 46 [format "%s round %d: %d leaves from %.1f to %.1f ps, target %.1f ps" \
       $tag $round [llength $values] [tcl::mathfunc::min {*}$values] \
       [tcl::mathfunc::max {*}$values] $target]
@@ -102,4 +106,57 @@ proc balance_leaves {corner tag estimate} {
     global_connect
   }
   return $added
+}
+
+# ---------------------------------------------------------------------------
+# Readout macros' clock pins
+# ---------------------------------------------------------------------------
+
+# Each macro's clock buffer (clkbuf_ram_*, cts.tcl) gets a chain of
+# leaf_delay_buffer cells in front of its input when its pin arrives more
+# than leaf_tolerance before ram_clock_lead ps ahead of the leaves' target,
+# one buffer for each leaf_delay_step ps of that gap, rounded. Run after
+# balance_leaves, whose target it reads.
+proc balance_rams {corner estimate} {
+  global leaf_tolerance leaf_delay_buffer leaf_delay_step ram_clock_lead ram_master_name
+  set block [ord::get_db_block]
+  eval $estimate
+  sta::worst_slack_cmd max
+  set aim [expr {$::leaf_target - $ram_clock_lead}]
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ram_master_name} continue
+    set name [$inst getName]
+    set time [pin_latency $name/clk $corner]
+    if {$time eq ""} { utl::error FLW 52 "no propagated clock at $name/clk" }
+    set gap [expr {$aim - $time}]
+    set chain 0
+    if {$gap > $leaf_tolerance} {
+      set chain [expr {max(1, int(round($gap / $leaf_delay_step)))}]
+      set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+      set buffer [$driver getInst]
+      set input ""
+      foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} { set input $term }
+      }
+      lassign [$input getAvgXY] found x y
+      set pin [get_pins [$buffer getName]/[[$input getMTerm] getName]]
+      for {set link 0} {$link < $chain} {incr link} {
+        set label clkdly_[$buffer getName]_$link
+        insert_buffer -buffer_cell $leaf_delay_buffer -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name $label -net_name clknet_$label
+        incr buffers
+      }
+    }
+    utl::info FLW 51 [format "%s/clk at %.1f ps, aimed at %.1f ps: %d buffers" $name $time $aim $chain]
+  }
+  foreach net [$block getNets] {
+    if {[string match clknet_clkdly_* [$net getName]]} { $net setSigType CLOCK }
+  }
+  if {$buffers} {
+    detailed_placement
+    global_connect
+  }
+  return $buffers
 }

@@ -104,7 +104,9 @@ utl::info FLW 40 "[llength $leaves] ungated leaf nets of clk"
 # Each SRAM gets a copy of the nearest leaf buffer, placed at the SRAM's
 # pin. It is fed one level above that buffer's input, because the wire to
 # the SRAM's channel would otherwise clock the SRAM after the registers that
-# write it, and the SRAM needs about 50 ps of hold.
+# write it, and the SRAM needs about 50 ps of hold. That clocks it early,
+# and balance_rams (balance_leaves.tcl) then delays it to a set lead before
+# the registers.
 set index 0
 foreach {pin root} $ram_clocks {
   lassign [$pin getAvgXY] found x y
@@ -143,12 +145,13 @@ detailed_placement
 global_connect
 
 # ---------------------------------------------------------------------------
-# Early leaves delayed, then tile registers centred on the top's
+# Early leaves and macros delayed, then tile registers centred on the top's
 # ---------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
 source flow/top/balance_leaves.tcl
 balance_leaves slow tree {estimate_parasitics -placement}
+balance_rams slow {estimate_parasitics -placement}
 source flow/top/centre_tiles.tcl
 
 # ---------------------------------------------------------------------------

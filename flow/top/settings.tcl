@@ -114,12 +114,25 @@ set leaf_sink_reach 60
 # Leaves whose registers arrive more than leaf_tolerance ps before the
 # leaf_percentile of all leaves at SS get a chain of leaf_delay_buffer
 # cells, one for each leaf_delay_step ps of the gap, in up to leaf_rounds
-# rounds
+# rounds. The step is the buffer's delay at SS on placement parasitics:
+# the median of the 1,719 chain buffers of run 57's tree stage was 19.6 ps
+# (18.5 to 34.0). With a step of 16 ps a chain of n buffers overshot its
+# gap by a fifth, and the longest chains, of 11 buffers, put their
+# registers 36 ps after the target before routing and 20 ps after the
+# latest tile register after it.
 set leaf_tolerance    8.0
 set leaf_percentile   0.9
 set leaf_delay_buffer BUFx2_ASAP7_75t_L
-set leaf_delay_step   16.0
+set leaf_delay_step   19.5
 set leaf_rounds       3
+
+# The readout macros' clock pins are delayed by the same buffers to within
+# leaf_tolerance of ram_clock_lead ps before that target. On run 59's routed
+# top they arrived 473.1 to 486.4 ps at SS, 12 to 26 ps before the earliest
+# top register, which alone took the spread through the hierarchy over its
+# limit; their worst input hold slack there was +35.0 ps at FF and their
+# worst output setup slack +96.6 ps at SS.
+set ram_clock_lead    15.0
 
 # Tiles' registers are centred on the top's registers to within this many ps
 # at the slow corner, by buffers of this kind in front of each tile's clk pin
