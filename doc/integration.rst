@@ -34,16 +34,22 @@ for byte, and its top differs from run 45's from the end of the tree stage
 on. The sections below give run 45's figures where they were measured on
 the top's routed layout.
 
-The current top (runs 56 to 59, commit ``9b85398``) carries the readout
-mend and was laid out again: SIGNOFF PASS at both levels, +5.022 ps of
-setup slack at SS and +3.344 ps of hold slack at FF, 61,395 routed cells.
-Its clock spread through the hierarchy is 106.0 ps at SS against the
-100 ps target, so it is not signed off and is not a release (Readout
-Position Wrap, Top Laid Out Again). Its hand-off sums are in
+The current release is 1.0.3 (runs 62 to 65, commit ``e505949``). It
+carries the readout mend, and its top was laid out again with the clock
+tree's delay chains sized by the measured delay of their buffer and the
+readout macros' clock pins delayed towards the registers (Top Clock Spread
+Rebalanced, Release 1.0.3). One uninterrupted ``make signoff
+SIGNOFF_ARGS=--release`` from a clean clone read SIGNOFF PASS at both
+levels: +5.491 ps of setup slack at SS and +6.641 ps of hold slack at FF,
+61,316 routed cells, and a clock spread through the hierarchy of 57.1 ps
+at SS. Its tile equals run 42's, byte for byte. Its hand-off sums are in
 ``runs/ttag_handoff_manifest.txt``, its stage databases in
 ``runs/ttag_databases.txt``, its latency in
-``runs/ttag_top_clock_latency.txt`` and its sign-off figures in
-``runs/signoff.csv`` and the README.
+``runs/ttag_top_clock_latency.txt``, its boundary hold buffers in
+``runs/ttag_top_boundary_hold.txt``, its flat timing in
+``runs/ttag_top_flat_timing_run65.txt`` and its sign-off figures in the
+README. The tables below that give run 45's figures have not yet been
+written again from release 1.0.3's layout.
 
 The release run is the first to route the whole top with half of M2 kept
 from the global router for the cells' pin access (``groute_m2_adjustment``

@@ -80,10 +80,16 @@ No.    Run                               Stage reached    WNS (ps)   TNS (ps)   
 57     top, readout mend                 clock tree       +11.0      0            +8.9       -         -      -            -
 58     top, readout mend                 global route     +10.2      0            +15.0      0         -      -            -
 59     top, readout mend                 GDS              +5.0       0            +3.3       0         0      72,012       61,395
+60     top, spread rebalanced            clock tree       +10.9      0            +8.3       -         -      -            -
+61     top, spread rebalanced            global route     +10.1      0            +15.0      0         -      -            -
+62     tile, release run 1.0.3           GDS              +103.4     0            +16.3      0         0      4,282        32,658
+63     top, release run 1.0.3            clock tree       +10.9      0            +8.3       -         -      -            -
+64     top, release run 1.0.3            global route     +10.1      0            +15.0      0         -      -            -
+65     top, release run 1.0.3            GDS              +5.5       0            +6.6       0         0      72,009       61,316
 =====  ================================  ===============  =========  ===========  =========  ========  =====  ===========  ========
 
-Runs 1 to 7, 38, 42, 48 and 52 are the tile's, and 8 to 37, 39 to 41, 43
-to 47, 49 to 51 and 53 to 55 the top's. Runs 12 to 14 are the
+Runs 1 to 7, 38, 42, 48, 52, 56 and 62 are the tile's, and 8 to 37, 39 to
+41, 43 to 47, 49 to 51, 53 to 55, 57 to 61 and 63 to 65 the top's. Runs 12 to 14 are the
 top's second back-end run, restarted from run 10's placement with the
 routed tile's views. Runs 15 to 17 are the third, placed again from the
 floorplan with the routed tile's abstract and with the scan chains
@@ -181,6 +187,18 @@ were made by hand on the same build. Run 55's slack figures are the
 sign-off command's (+6.640 and +5.425 ps), and its area the sign-off
 command's standard-cell area (8,073 um2) and macro area (63,298 um2).
 Run 55's layout is the released top of release 1.0.2.
+Runs 56 to 59 are one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone of ``7142cb6`` with the readout mend (Readout Position Wrap, Top
+Laid Out Again). Its tile equals run 52, and its top missed the clock
+spread (106.0 ps at SS). Runs 60 and 61 rebuild the top to the global
+route in the working build folder with the tree's delay chains sized by
+the measured buffer delay and the macros' clock pins delayed (Top Clock
+Spread Rebalanced, Release 1.0.3). Runs 62 to 65 are release run 1.0.3,
+one uninterrupted ``make signoff SIGNOFF_ARGS=--release`` from a clean
+clone of ``e505949``, 3 h 39 min in all. Its tile equals run 52, and its
+top's tree stage and global route equal runs 60 and 61. Run 65's slack
+figures are the sign-off command's (+5.491 and +6.641 ps), and its area
+the flow's. Run 65's layout is the released top of release 1.0.3.
 
 Run 21's slack figures are the sign-off command's (its TNS also the
 finish stage's, which equals it), and its DRC figure the deck's count of
@@ -235,6 +253,18 @@ Record                                  Contents
                                         tree stage, release run 1.0.2
 ``top_run_fifteenth.rst``               runs 56 to 59: the readout mend, the top
                                         laid out again, the clock spread miss
+``top_run_sixteenth.rst``               runs 60 to 65: the clock spread's cause,
+                                        the rebalanced tree, release run 1.0.3
+``make_signoff_run65.txt``              verdict lines, stage times, peak memory,
+                                        router iterations and workload figures of
+                                        release run 1.0.3
+``ttag_top_signoff_run65.txt``          its two sign-off runs' logs
+``ttag_top_flat_timing_run65.txt``      its flat timing, both corners
+``ttag_top_tree_run60.txt``             tree stage and global route lines of runs
+                                        60 and 61
+``ttag_top_latency_ends_run65.txt``     the top's clock pins at both ends of the
+                                        spread: runs 57 and 60 on placement
+                                        parasitics, run 65 routed
 ``make_signoff_run59.txt``              verdict lines, stage times, peak memory,
                                         router iterations and workload figures of
                                         runs 56 to 59 up to their stop
@@ -289,9 +319,9 @@ Record                                  Contents
 ``status_history.rst``                  sign-off status of both levels over time
 ``function_checks.rst``                 testbench, coverage and mutant runs
 ``ttag_top_clock_latency.txt``          per-tile clock latency and hierarchy spread
-                                        of the routed top (run 45, ``make
+                                        of the routed top (run 65, ``make
                                         top-latency``)
-``ttag_top_boundary_hold.txt``          hold buffers at each tile's pins (run 45)
+``ttag_top_boundary_hold.txt``          hold buffers at each tile's pins (run 65)
 ``ttag_top_htree_trial.txt``            tool lines of the H-tree runs (runs 31 to
                                         37) and the layers of their trunk nets
 ``ttag_top_signoff_run37.txt``          verdict lines of the tenth run's whole
@@ -300,14 +330,14 @@ Record                                  Contents
                                         tiles, both corners (``make flat-timing``
                                         summaries)
 ``ttag_top_route.png``                  the routed top: cell outlines and the
-                                        H-tree's wires (run 45, ``make top-image``)
+                                        H-tree's wires (run 65, ``make top-image``)
 ``ttag_top_signoff_run34.txt``          verdict lines of the ninth run's whole
                                         sign-off run (H-tree, SIGNOFF FAIL)
 ``make_signoff_run30.txt``              verdict lines of ``make signoff`` on run 30
                                         in one invocation, and of the hand-off after
                                         it
 ``ttag_handoff_manifest.txt``           hand-off files with sizes and SHA-256 sums
-                                        (release run, ``make handoff``)
+                                        (run 65, ``make handoff``)
 ``ttag_top_flat_timing_run30.txt``      flat timing of run 30 through the eight
                                         tiles, both corners (``make flat-timing``
                                         summaries, copied by hand)

@@ -48,6 +48,14 @@ eleventh   38 to 41  both levels rebuilt in phases, +5.619 / +8.853    SIGNOFF P
                      ps
 release    42 to 45  one ``make signoff`` from a clean checkout,       SIGNOFF PASS
                      +5.814 / +6.028 ps
+1.0.1      48 to 51  release run, tree stage mirrored differently,     SIGNOFF PASS
+                     +6.582 / +6.356 ps
+1.0.2      52 to 55  release run, stopped when memory ran out; last    SIGNOFF PASS
+                     steps by hand, +6.640 / +5.425 ps
+mend       56 to 59  readout mend laid out, spread 106.0 ps missed     SIGNOFF PASS, not
+                                                                       signed off
+1.0.3      60 to 65  tree rebalanced; uninterrupted release run,       SIGNOFF PASS
+                     +5.491 / +6.641 ps, spread 57.1 ps
 =========  ========  ================================================  ======================
 
 The tenth run was built from the seventh run's placement with
@@ -86,10 +94,19 @@ invocation: ``make signoff SIGNOFF_ARGS=--record`` in a new clone of
 levels, every project check passing and every bad input failing (Both
 Levels, Release Run, and ``runs/make_signoff_run45.txt``).
 
+Release run 1.0.3 is one ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout that ran to its end with exit status 0 and nothing else on
+the machine: a new clone of ``e505949`` with an empty build
+folder, 3 h 39 min, SIGNOFF PASS at both levels with ``record`` passing,
+every project check passing and every bad input failing (Top Clock Spread
+Rebalanced, Release 1.0.3, and ``runs/make_signoff_run65.txt``). Release
+run 1.0.1 also ended with exit status 0, and release run 1.0.2 stopped
+partway, as the README describes.
+
 4. Hand-Off and Freeze
 ======================
 
-The hand-off views of both levels (``make handoff`` in the release run)
+The hand-off views of both levels (``make handoff`` in release run 1.0.3)
 are listed with their sizes and SHA-256 sums in
 ``runs/ttag_handoff_manifest.txt``. Both netlists leave out taps, fill and
 decap.

@@ -9,45 +9,43 @@ for readout in six SRAM macros. It is one tile (`ttag_tile`) hardened once
 and placed eight times, and a top (`ttag_top`) with the aligner, crossbar,
 merge, selector, readout and register ring.
 
-<img src="runs/ttag_top_route.png" width="600" alt="Routed top: eight tiles, six SRAMs and the clock trunk and H-tree on M6 (red) and M7 (orange), run 59">
+<img src="runs/ttag_top_route.png" width="600" alt="Routed top: eight tiles, six SRAMs and the clock trunk and H-tree on M6 (red) and M7 (orange), run 65">
 
 ## Targets and Results
 
-The table gives the specification's targets against the figures of runs
-56 to 59: one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-`7142cb6` into an empty build folder, in which run 56 is the tile and runs
-57 to 59 the top. The clone was moved to `9b85398`, which changes only the
-testbench, before its first sign-off step. The run stopped when the clock
-spread check failed, and its remaining steps were made by hand on the same
-build (record: Readout Position Wrap, Top Laid Out Again). Slack is at SS
+The table gives the specification's targets against the figures of release
+1.0.3 (runs 62 to 65): one uninterrupted `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of `e505949` into an empty
+build folder, in which run 62 is the tile and runs 63 to 65 the top
+(record: Top Clock Spread Rebalanced, Release 1.0.3). Slack is at SS
 (0.63 V, 100 C) with 5% derates and 27 ps of setup uncertainty, and hold
 at FF.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, tile | 891 ps | setup +103.4 ps, hold +16.3 ps, routed and extracted | run 56, `9b85398` |
-| Clock, top | 891 ps | setup +5.022 ps, hold +3.344 ps, every endpoint in func, ring and shift | run 59, `9b85398` |
-| `scan_en` at the 100 MHz test clock | 10 ns | setup +5,208.4 ps at SS, hold +82.1 ps at FF, flat through the tiles | run 59, `make flat-timing` |
-| Flat timing through the eight tiles | 891 ps | setup +5.0 ps at SS, hold +3.3 ps at FF in every mode | run 59, `make flat-timing` |
-| Throughput, RTL | 28 cycles per crossing | 28 (`cycles_per_crossing`) | run 59's sign-off `bench`, `test=workload` |
-| Triplets scored, RTL | 220 per crossing | 220 (`triplets_per_crossing`) | run 59's sign-off `bench`, `test=workload` |
-| Latency, RTL | at most 64 cycles, constant | 62 in every crossing (`latency_cycles` 62, `max_latency_cycles` 62) | run 59's sign-off `bench`, `test=workload` |
-| Latency, netlist | at most 64 cycles, constant | 62 in every crossing, with 28 cycles per crossing and 220 triplets, in all four workload runs | run 59's sign-off `gatesim` on the final top netlist |
-| Size | about 210,000 cells as placed; planned 276,400 | top 61,395 cells routed against 57,936 in release 1.0.2; tile 32,658 routed | run 59, `make check-units` |
-| Die | tile 6,860 um2, top 106,280 um2 | tile 6,858.9 um2; top 552.2 x 192.46 um (106,276 um2); `goals` passed | runs 56 and 59 |
-| Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | run 59's floorplan check |
-| SLVT share | at most 35% per partition | tile 14.9% of 32,658 cells; top 22.7% of 61,395 cells | `scripts/vt_share.py`, runs 56 and 59 |
-| Clock insertion | at most 590 ps | tiles' registers at most 572.5 ps, top's at most 579.1 ps | run 59, `make top-latency` |
-| Clock skew | at most 100 ps through the hierarchy | **missed**: 106.0 ps at SS (top registers from 473.1 ps); 65.5 ps at TT, 46.5 ps at FF | run 59, `make top-latency`; pending row `top_latency` |
-| Static IR drop | tile 1%, top 2% | tile 0.22% (1.55 mV); top 1.42% (9.95 mV) | runs 56 and 59 |
-| Power | none | top 168.3 mW; tile 15.34 mW | runs 59 and 56 |
-| Routing | no overflow, no DRC | no overflow, 0 router violations, `drc`, `lvs` and `routing` passed at both levels | runs 56 and 59 |
-| Coverage | 90% lines and branches | tile 100% and 100%; top 100% (605 of 605 lines) and 100% (196 of 196 branches) | runs 56 and 59, sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 17 of 20; top 26 of 30, 18 of 20 | runs 56 and 59, sign-off `mutants` |
-| Scan shift | every chain | tile 2 chains (2,412 and 1,513 flops); top 18 chains (7,758 and 28 of its own, then each tile's), 0 mismatches | `check-scan-top`, run 59 |
-| Four-state reset | no unknown control output | none unknown on RTL and the routed tile netlist | `scripts/reset_xcheck.py`, run 59 |
-| Sign-off command | SIGNOFF PASS | tile 27 passed; top 29 passed, `record` not applicable because the run wrote the figures | runs 56 and 59 |
-| Signed off | SIGNOFF PASS and every project check | **not yet**: the clock spread at SS misses by 6.0 ps | run 59 |
+| Clock, tile | 891 ps | setup +103.4 ps, hold +16.3 ps, routed and extracted | run 62, `e505949` |
+| Clock, top | 891 ps | setup +5.491 ps, hold +6.641 ps, every endpoint in func, ring and shift | run 65, `e505949` |
+| `scan_en` at the 100 MHz test clock | 10 ns | setup +5,186.3 ps at SS, hold +51.1 ps at FF, flat through the tiles | run 65, `make flat-timing` |
+| Flat timing through the eight tiles | 891 ps | setup +5.5 ps at SS, hold +6.6 ps at FF in every mode | run 65, `make flat-timing` |
+| Throughput, RTL | 28 cycles per crossing | 28 (`cycles_per_crossing`) | run 65's sign-off `bench`, `test=workload` |
+| Triplets scored, RTL | 220 per crossing | 220 (`triplets_per_crossing`) | run 65's sign-off `bench`, `test=workload` |
+| Latency, RTL | at most 64 cycles, constant | 62 in every crossing (`latency_cycles` 62, `max_latency_cycles` 62) | run 65's sign-off `bench`, `test=workload` |
+| Latency, netlist | at most 64 cycles, constant | 62 in every crossing, with 28 cycles per crossing and 220 triplets, in all four workload runs | run 65's sign-off `gatesim` on the final top netlist |
+| Size | about 210,000 cells as placed; planned 276,400 | top 61,316 cells routed; tile 32,658 routed | run 65, `make check-units` |
+| Die | tile 6,860 um2, top 106,280 um2 | tile 6,858.9 um2; top 552.2 x 192.46 um (106,276 um2); `goals` passed | runs 62 and 65 |
+| Tile shape | 1.6:1, 58% starting | 1.600:1, 58.4% | run 65's floorplan check |
+| SLVT share | at most 35% per partition | tile 14.9% of 32,658 cells; top 22.7% of 61,316 cells | `scripts/vt_share.py`, runs 62 and 65 |
+| Clock insertion | at most 590 ps | tiles' registers at most 564.0 ps, top's at most 567.1 ps | run 65, `make top-latency` |
+| Clock skew | at most 100 ps through the hierarchy | 57.1 ps at SS (top registers and macros 510.1 to 567.1 ps, tiles' 515.8 to 564.0 ps); 53.1 ps at TT, 55.5 ps at FF | run 65, `make top-latency` |
+| Static IR drop | tile 1%, top 2% | tile 0.22% (1.55 mV); top 1.42% (9.94 mV) | runs 62 and 65 |
+| Power | none | top 168.2 mW; tile 15.34 mW | runs 65 and 62 |
+| Routing | no overflow, no DRC | no overflow, 0 router violations, `drc`, `lvs` and `routing` passed at both levels | runs 62 and 65 |
+| Coverage | 90% lines and branches | tile 100% and 100%; top 100% (605 of 605 lines) and 100% (196 of 196 branches) | runs 62 and 65, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 17 of 20; top 26 of 30, 18 of 20 | runs 62 and 65, sign-off `mutants` |
+| Scan shift | every chain | tile 2 chains (2,412 and 1,513 flops); top 18 chains (7,758 and 28 of its own, then each tile's), 0 mismatches | `check-scan-top`, run 65 |
+| Four-state reset | no unknown control output | none unknown on RTL and the routed tile netlist | `scripts/reset_xcheck.py`, run 65 |
+| Sign-off command | SIGNOFF PASS | tile 28 passed; top 30 passed, `record` passing at both levels against run 59's figures | runs 62 and 65, `--release` |
+| Signed off | SIGNOFF PASS and every project check | yes: both levels with `--release`, every project check passed and every bad input failed, in one uninterrupted `make signoff` | release 1.0.3, `e505949` |
 
 The plan estimated about 210,000 placed cells. At eight trees, the
 lowest accepted count, the planned size is the measured one: 28,100 cells
@@ -57,13 +55,54 @@ an inverted output) nor the registers that the 891 ps period needs in the
 merge tree and the readout. No logic was added or removed to move the
 count (`doc/plan.rst`, section 1.1). The readout's flag clearing since then
 added about 1,000 cells to the top's synthesis (50,118 against 49,073) and
-3,459 to the routed top.
+3,380 to the routed top (61,316 in release 1.0.3 against 57,936 in
+release 1.0.2).
 
 Power is taken over the workload run's crossings and readout, and each
 tile counts at its own run's figure. The `drc` check runs the deck on 224
-of the top's 1,120 windows, and the 378,070 markers in rules that stock
+of the top's 1,120 windows, and the 377,791 markers in rules that stock
 blocks break too are not judged by the command. The run records are in
 `runs/README.rst`, and the sign-off history in `runs/status_history.rst`.
+
+## Release 1.0.3
+
+Release 1.0.3 is commit `e505949`. It carries the readout mend below and a
+top whose clock tree is rebalanced so that the spread through the
+hierarchy meets its target. One `make signoff SIGNOFF_ARGS=--release` ran
+from a clean clone of it into an empty build folder, with no other run
+on the machine, and ended with exit status 0 after 3 h 39 min, with no
+process above 28.2 GB (`runs/make_signoff_run65.txt`, runs 62 to 65). It
+read:
+
+    SIGNOFF PASS ttag_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ttag_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+`record` passed at both levels against run 59's figures in
+`runs/signoff.csv`. Every project check passed, among them `make
+top-latency` with a spread of 57.1 ps at SS. Every bad input failed, the
+hand-off was written, and its LEF and SDC checks passed (`8 levels and
+modes agree`) and rejected their bad inputs. The database sums, hand-off
+manifest, SDC check, latency and boundary reports in `runs/` are this
+run's.
+
+The change since runs 56 to 59 is in the top's tree stage alone (commit
+`34677a6`). The tree's delay chains were sized at 16 ps a buffer, where
+each buffer adds 19.6 ps, so every chain overshot its gap by a fifth and
+the longest put six valid flags 20 ps after the tiles' latest register.
+The step is now the measured 19.5 ps, and the readout macros' clock pins,
+which arrived 12 to 26 ps before every top register, get the same delay
+buffers up to 15 ps before the leaves' target (`ram_clock_lead`). The
+top's figures are +5.491 ps of setup slack at SS and +6.641 ps of hold
+slack at FF (flat +5.5 and +6.6 ps), 168.2 mW, 8,413 um2 of standard
+cells and 61,316 routed cells. Its detailed route reached 0 violations in
+the 9th iteration after 4,961 s, and the ECO took 38 flavour swaps. The
+tile equals release 1.0.2's, byte for byte, and the top's tree stage and
+global route equal the two builds made before the release run (runs 60
+and 61).
+
+The release closes the clock spread item and release 1.0.2's open item
+of one uninterrupted release run. The items of release 1.0 further below
+stay open.
 
 ## Readout Mend (Runs 56 to 59)
 
@@ -80,7 +119,7 @@ fails on the RTL before the mend (`runs/ttag_top_bench_before_mend.txt`).
 The top was laid out again in one `make signoff SIGNOFF_ARGS=--record`
 from a clean clone (`runs/make_signoff_run59.txt`). The tile is built as
 before. The top reached 0 router violations in the 5th iteration after
-4,452 s, took 16 ECO swaps and signs off at +5.022 ps setup and +3.344 ps
+4,452 s, took 16 ECO swaps and read +5.022 ps setup and +3.344 ps
 hold, 168.3 mW and 8,415 um2 of standard cells, which `runs/signoff.csv`
 now holds. Its verdicts were:
 
@@ -93,17 +132,16 @@ arrive from 473.1 to 579.1 ps and the tiles' up to 572.5 ps. `make
 signoff` stopped there after 3 h 17 min. The remaining steps (the other
 project checks, the bad inputs, the hand-off, its checks and the database
 sums) were made by hand on the same build and passed, every bad input
-failing. The design is therefore not signed off, and the miss stands in
-`signoff/pending`. This layout needed no ECO script or metal change of its
-own, so none is kept for an earlier commit.
+failing. That layout was therefore not signed off. It needed no ECO script
+or metal change of its own, so none is kept for an earlier commit.
 
-The items below are open, besides those of release 1.0.
+The items below were open after runs 56 to 59; release 1.0.3 closes them.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Clock spread | 106.0 ps at SS against 100 ps | the six readout macros' clock pins arrive first (473.1 ps) and six valid flags of the merge and output last (579.1 ps) in the tree built again for the new placement; not yet rebalanced |
-| Top hold margin | +3.344 ps at FF (+3.3 ps flat) | passes; 2.1 ps less than release 1.0.2's layout |
-| Release run | none with `--release` on this RTL | the figures moved with the mend and had to be recorded first; the uninterrupted release run of 1.0.2's open item is still to be made |
+| Clock spread | 106.0 ps at SS against 100 ps | the six readout macros' clock pins arrived first (473.1 ps) and six valid flags of the merge and output last (579.1 ps); closed in release 1.0.3 at 57.1 ps |
+| Top hold margin | +3.344 ps at FF (+3.3 ps flat) | passed; +6.641 ps (+6.6 ps flat) in release 1.0.3 |
+| Release run | none with `--release` on this RTL | the figures moved with the mend and had to be recorded first; made for release 1.0.3 |
 
 ## Release 1.0.2
 
@@ -154,7 +192,7 @@ release 1.0 below stay open, and so does the one below.
 
 | Item | Figure | Reason |
 |---|---|---|
-| One uninterrupted release run | `make signoff` stopped at the top's sign-off after 3 h 00 min; its last steps were made by hand on the same build | a record run started beside it exhausted the memory; a run with nothing beside it is still to be made |
+| One uninterrupted release run | `make signoff` stopped at the top's sign-off after 3 h 00 min; its last steps were made by hand on the same build | a record run started beside it exhausted the memory; closed in release 1.0.3, whose run had nothing beside it |
 
 ## Release 1.0.1
 
@@ -233,27 +271,31 @@ The items below stay open in this release.
 
 ## Status
 
-The design is not signed off on its current RTL. Both levels read SIGNOFF
-PASS in run 59, but the project's clock spread check misses by 6.0 ps at
-SS (`signoff/pending`). Release 1.0 and its rebuilds 1.0.1 and 1.0.2 were
-signed off on the RTL before the readout mend, which has the two readout
-faults described above.
+The design is signed off at release 1.0.3 (`e505949`): SIGNOFF PASS at
+both levels with `--release`, and every project check passing, in one
+uninterrupted `make signoff` from a clean clone (runs 62 to 65).
+`signoff/pending` is empty. Releases 1.0 to 1.0.2 were signed off on the
+RTL before the readout mend, which has the two readout faults described
+above.
 
 Closed:
 
 - `scan_en` is timed in the shift mode at the 100 MHz test clock at both
   levels, and the tile's views carry its arcs to the top.
-- Stages are reused by content, and every stage of both levels has given
-  equal databases in two or more builds of the same inputs at the pinned
-  thread counts. The top's tree stage does so since the mirroring pass
-  runs in a fixed order (release 1.0.2). The top's stages from the new
-  RTL were built once (runs 57 to 59).
+- Stages are reused by content, and each stage has given equal databases
+  in two or more builds of the same inputs at the pinned thread counts,
+  except the current top's stages after the global route, built once in
+  the release run. The top's tree stage repeats since the mirroring pass
+  runs in a fixed order (release 1.0.2); its rebalanced tree stage and
+  global route were built twice with equal databases (runs 60 and 61, and
+  the release run's 63 and 64).
 - The RTL changed after its freeze at `0f07cb0` only for the readout mend
   (`7142cb6`), and the top was laid out again from it.
 - The top's coverage is 100% of lines and branches.
+- The clock spread through the hierarchy, 57.1 ps at SS (release 1.0.3).
+- One uninterrupted release run (release 1.0.3).
 
-Open: the clock spread, a release run with `--release`, and the items of
-release 1.0 above.
+Open: the items of release 1.0 above.
 
 ## Tools
 
