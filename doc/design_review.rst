@@ -206,7 +206,13 @@ and extracted unless an estimate is named.
    * - R8
      - Per-tile clock latency report
      - pass
-     - Release run (run 45), routed and extracted: tiles' registers at
+     - Release 1.0.3 (run 65), routed and extracted: tiles' registers at
+       most 564.0 ps and the top's at most 567.1 ps at SS, spread 57.1 ps
+       (53.1 at TT, 55.5 at FF), after the tree's delay chains were sized
+       by their buffer's measured delay and the readout macros' clock pins
+       delayed (Top Clock Spread Rebalanced, Release 1.0.3). The readout
+       mend's first layout (run 59) read 106.0 ps at SS and failed.
+       Release run (run 45), routed and extracted: tiles' registers at
        most 559.8 ps and the top's at most 557.4 ps at SS, spread 76.6 ps
        (51.1 at TT, 40.3 at FF) (Both Levels, Release Run, section 4).
        Eleventh run (run 41), routed and extracted: tiles' registers at
@@ -229,7 +235,11 @@ and extracted unless an estimate is named.
    * - R9
      - Flat timing at FF, hold buffers per tile
      - pass
-     - Release run (run 45): flat timing holds at FF in every mode,
+     - Release 1.0.3 (run 65): flat timing holds at FF in every mode,
+       +6.6 ps at worst, and 5 of the top's 1,826 hold buffers sit at the
+       tiles' pins (``runs/ttag_top_flat_timing_run65.txt``,
+       ``runs/ttag_top_boundary_hold.txt``).
+       Release run (run 45): flat timing holds at FF in every mode,
        +6.0 ps at worst, and 7 of the top's 1,609 hold buffers sit at the
        tiles' pins (Both Levels, Release Run, section 4).
        Eleventh run (run 41): flat timing holds at FF in every mode,
